@@ -1,0 +1,22 @@
+// Integrated clock gate with test enable
+module clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic reset,
+  input  logic test_enable,
+  output logic gated_clk
+);
+
+  // Reset opens the gate so that gated flops see their synchronous reset.
+  logic open;
+
+  assign open = enable | reset;
+
+  ICGx1_ASAP7_75t_R u_icg (
+    .CLK  (clk),
+    .ENA  (open),
+    .SE   (test_enable),
+    .GCLK (gated_clk)
+  );
+
+endmodule

@@ -1,0 +1,19 @@
+// Two-flop synchroniser
+module sync_bit (
+  input  logic clk,
+  input  logic data_in,
+  output logic data_out
+);
+
+  // No reset on either stage: the chain settles to its input within two edges.
+  logic stage1;
+  logic stage2;
+
+  always_ff @(posedge clk) begin
+    stage1 <= data_in;
+    stage2 <= stage1;
+  end
+
+  assign data_out = stage2;
+
+endmodule
