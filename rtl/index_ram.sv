@@ -9,4 +9,16 @@ module index_ram (
   output logic [63:0] read_data
 );
 
+  fakeregfile_64x64 u_macro (
+    .rclk      (clk),
+    .ren_in    (read_en),
+    .raddr_in  (read_addr),
+    .rdata_out (read_data),
+    .wclk      (clk),
+    .wen_in    (write_en),
+    .waddr_in  (write_addr),
+    .wdata_in  (write_data),
+    .wmask_in  ({64{1'b1}})
+  );
+
 endmodule

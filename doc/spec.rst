@@ -1,0 +1,670 @@
+==============================
+Cupola-SSU block specification
+==============================
+
+Cupola-SSU is the indexed scatter row-store unit of a shader core. It sits
+between the core's datapath and its L1 store path, one per shader core (144 on
+the chip). The core hands it tiles of up to 32 rows of 64 bytes together with
+one 32-bit destination index per row, and the block writes every row to
+base + index × pitch in L1. It merges rows that land in the same 128-byte
+line, keeps writes to one line in order, and returns each tile buffer to the
+core once every row of the tile is done.
+
+The block is one flat level, ``cupola_ssu``, built in ASAP7 at 1.06 GHz with
+about 50,000 placed instances and nine SRAM macros. A metal-only A1 stepping
+follows A0 on the same placement. Everything seen at the ports and registers
+is specified in the interface specification. This document explains how the
+block works inside and how its sizes were derived.
+
+Function and data flow
+======================
+
+Follow one tile through the block.
+
+1. The core writes the tile into one of four tile buffers in the staging
+   buffer, one 64-byte transfer a cycle. Eight banks and an XOR swizzle
+   (chunk c of row r in bank c ^ r[2:0]) let it write in row or column order
+   without bank conflicts.
+2. It then sends the tile descriptor (buffer, rows, base, pitch, byte mask)
+   and the row indices, two per beat. Indices wait in a 64-beat queue.
+3. The address generator pairs each index with its tile, computes the row's
+   address in 64-byte units in two multiply stages, and emits a row record
+   {line, half, tile, row, last}.
+4. The write tracker matches the row's line against every open or in-flight
+   write. The row starts a new write, joins an open one, or starts a write
+   that waits behind an in-flight write to the same line.
+5. The drain takes ready writes in order, reads their rows from the staging
+   buffer, undoes the swizzle and sends one beat per half on the east port,
+   spending one east credit per beat.
+6. The L1 store path acknowledges each write with its byte count. The
+   acknowledge frees the slot, releases any write waiting on it, and marks
+   the rows it carried as done. When every row of a tile is done, the
+   acknowledge counter returns the tile buffer on ``rc_``.
+
+For example, take a tile with base 0 and pitch 64 whose first three indices
+are 6, 6 and 7. Row 0 lands in line 3 half 0 and gets a new slot. Row 1 also
+lands in half 0 of line 3 and, if the slot has not been picked yet, replaces
+row 0, which is then done without being written. Row 2 lands in half 1 and
+joins the same slot, so one two-beat write carries rows 1 and 2.
+
+Units
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 28 52
+
+   * - Unit
+     - Module
+     - Job
+   * - tile write
+     - ``tile_write``
+     - west input register, per-bank write of the staging macros
+   * - staging buffer
+     - ``staging_bank`` ×8
+     - wrapper of ``fakeregfile_128x64``, write mask tied high
+   * - index intake
+     - ``index_intake``, ``index_ram``
+     - input register, 64-beat queue in ``fakeregfile_64x64``, bypass when
+       empty
+   * - descriptor queue
+     - ``descriptor_queue``
+     - four descriptors with the head prefetched, per-buffer tile table
+   * - address generator
+     - ``address_gen``
+     - index × pitch in two stages, base add, row record
+   * - write tracker
+     - ``write_tracker``
+     - slot table, match (T1), update (T2), free count, ready queue
+   * - drain
+     - ``drain``
+     - pick, slot read, staging read, de-swizzle, east output registers,
+       east credits
+   * - acknowledge counter
+     - ``ack_counter``
+     - acknowledge intake, rows and bytes per tile, buffer return queue
+   * - registers
+     - ``apb_regs``
+     - APB completer, CONTROL, STATUS, counters and snapshots, handshakes
+   * - wrappers
+     - ``clock_gate``, ``sync_bit``, ``reset_sync``, ``keep_buffer``
+     - clock gate with test enable, two-flop synchronizer, reset
+       synchronizer, kept buffer
+
+Per 48 slots we estimate about 7,900 flops and 21,000 other cells, with the
+tracker about 45% of the area. These are estimates until the first synthesis.
+
+Pipeline
+========
+
+The latency budget is 16 cycles from the edge that accepts an index beat to
+the edge at which the east port takes the row's first beat, with an empty
+pipeline. The core's store-fence timer relies on it. We plan 12 stages, each
+ending in a register, which leaves four for timing fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 24 68
+
+   * - Cycle
+     - Unit
+     - Work
+   * - 1
+     - index intake
+     - index input register
+   * - 2
+     - index intake
+     - queue bypass to the address generator (3 cycles through the queue)
+   * - 3
+     - address generator
+     - first multiply stage
+   * - 4
+     - address generator
+     - second multiply stage and base add, row record
+   * - 5
+     - write tracker
+     - T1: line compare, hit reduction, bypass of T2
+   * - 6
+     - write tracker
+     - T2: slot update, ready queue push
+   * - 7
+     - drain
+     - pick from the ready queue
+   * - 8
+     - drain
+     - slot read, staging read address
+   * - 9
+     - staging buffer
+     - SRAM read
+   * - 10
+     - drain
+     - read data capture beside the banks
+   * - 11
+     - drain
+     - de-swizzle and transport to the east edge
+   * - 12
+     - drain
+     - east output register, beat taken at the end of the cycle
+
+A stage added ahead of the tracker costs one slot of the SLOTS cap, and a
+stage added in the drain costs one cycle of permitted acknowledge round trip
+(section Derived sizes and margins). The bench measures the latency in its
+latency run.
+
+Write tracker
+=============
+
+Slots
+-----
+
+The tracker has ``SLOTS`` slots. A slot is one write and its number is the
+write ID. Each slot holds:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 12 68
+
+   * - Field
+     - Bits
+     - Meaning
+   * - valid
+     - 1
+     - slot allocated
+   * - sent
+     - 1
+     - picked by the drain
+   * - waiting
+     - 1
+     - may not be picked until slot ``wait_id`` is acknowledged
+   * - tail
+     - 1
+     - newest slot of its line, the only one that T1 matches
+   * - wait_id
+     - 6
+     - slot this one waits on
+   * - line
+     - 41
+     - 128-byte line address
+   * - tile
+     - 2
+     - tile buffer of its rows (a slot holds rows of one tile)
+   * - half valid
+     - 2
+     - per half, a row is present
+   * - half row
+     - 2 × 5
+     - per half, the row number
+
+Valid, sent, waiting and tail sit on ungated flops. The payload fields are
+behind clock gates.
+
+Match and update
+----------------
+
+T1 compares the row's line with the line of every slot that is valid and tail,
+ignoring a slot that is being acknowledged in the same cycle. It passes only a
+hit bit and the hit slot number H to T2. T2 then reads H's valid, sent, tile
+and halves from the table in its own cycle, so that every decision rests on
+the table as it stands, and acts as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 62
+
+   * - T2 case
+     - Action
+   * - miss, or hit on a slot H that is no longer valid
+     - allocate the free candidate F as valid, open, tail and not waiting, and
+       push F to the ready queue
+   * - hit on open H (valid, not sent), same tile, merging enabled
+     - put the row into H's empty half, or replace the older row in the same
+       half (the replaced row is done)
+   * - any other hit
+     - allocate F waiting on H and clear H's tail. If H is acknowledged in
+       this cycle, F does not wait and is pushed at once
+
+F is always written as tail. The first row of the table covers H being freed
+while the row was stalled in T2, and in that case F can be the very slot H,
+so T2 must not clear H's tail after writing F.
+
+Every T2 allocation that waits is a held event, which feeds the HELD counter
+(and the A1 held flag). That includes waits on an open slot, as with merging
+disabled or a row of another tile.
+
+Stalls and bypasses
+-------------------
+
+These five rules are all the stalls and bypasses in the tracker. The RTL and
+the pipeline model use exactly these.
+
+1. **T1 bypass of T2.** If the row in T2 has the same line as the row in T1,
+   T1 takes T2's target slot (F or H) as its hit. For example, rows on
+   line 3 half 0 and line 3 half 1 arrive back to back. When the first is in
+   T2 allocating slot 9, the table does not yet show slot 9, so T1 takes the
+   bypass and the second row merges into slot 9 the next cycle.
+2. **Acknowledge bypass.** A registered acknowledge of slot A frees A and
+   clears the waiting bit of the slot waiting on A at the end of its cycle.
+   In that cycle T1 ignores A, and a T2 allocation that would wait on A does
+   not wait. The released waiter is pushed to the ready queue.
+3. **Drain pick.** The drain pops the ready queue and marks the slot sent at
+   the end of the cycle. It reads the slot's halves in the next cycle, so a
+   merge made by T2 in the pick cycle goes out with the write. From the next
+   cycle T2 reads sent, so a row on that line gets a new slot that waits.
+   Take pitch 64 and indices 6, 6, 7 again, with the drain idle. Row 0
+   allocates S, row 1 replaces row 0 in S in the cycle that the drain picks
+   S, and row 2 reaches T2 one cycle later. It reads S as sent and gets a new
+   slot waiting on S, rather than merging into a write that has already been
+   read.
+4. **T2 stall.** T2 stalls when it must allocate and ``free_count`` is 0.
+   T1 and everything upstream hold. While held, T1 recomputes every cycle and
+   T2 re-reads H every cycle, so an H that is acknowledged meanwhile means the
+   row no longer waits, and an H that is freed makes it a miss.
+5. **Free count and free candidate.** ``free_count`` and F are registers over
+   the same set of free slots, so F is valid exactly when ``free_count`` is at
+   least 1. A slot freed by an acknowledge joins that set one cycle later.
+
+In A1, rule 4 changes: a row that is not the last of its tile stalls while
+``free_count`` is below 2.
+
+Ready queue
+-----------
+
+The ready queue is a FIFO of slot numbers with ``SLOTS`` entries. A slot is in
+it at most once, so it never overflows. It takes up to two pushes a cycle, T2's
+slot first and then the waiter released by an acknowledge, and one pop by the
+drain. Writes therefore leave oldest-ready first and none starves. A chain of
+waiting slots always ends in a slot that does not wait, which is in the queue
+or already sent, so the tracker cannot deadlock while credits and
+acknowledges return.
+
+Models
+------
+
+Because line order and the acknowledge rules are the tracker's main job, they
+are model-checked in Murphi (``make model``, outside CI). The message model
+covers rows, writes, acknowledges and credits, and treats a message that a
+state does not expect as an error. The pipeline model steps T1, T2, the drain
+pick and the acknowledge cycle by cycle with the tables and the five rules
+above. Both check that no buffer is released with a row unread, that final
+line content follows row order, that IDs are not reused while in flight, and
+that the tracker does not deadlock. Each model states at its head the size it
+runs at and what it leaves out.
+
+Tile completion
+===============
+
+The acknowledge counter keeps, per tile buffer, the row count from the tile
+table, the number of rows done, a flag that the tile's last row has passed
+T2, and two byte sums. A row is done when T2 replaces it, or when the write
+carrying it is acknowledged (one or two rows, read from the slot). The tile
+is complete when its last row has passed T2 and rows done equals its row
+count. Its buffer then goes into a four-entry return queue, which drives
+``rc_`` one buffer a cycle.
+
+Completion is counted in rows so that a zero mask or a wrong ``ak_bytes`` can
+neither release a buffer early nor hold it for ever. Only an acknowledge can
+complete a tile, because the last row of a tile can only be done by the write
+that carries it, so at most one tile completes in a cycle. The bytes are
+still summed, tracked bytes (beats × popcount of the mask per write) against
+acknowledged bytes, and a difference sets ``byte_mismatch`` at completion.
+
+The per-buffer tile table (mask and rows) is written when the descriptor is
+accepted. The block owns the buffer from that moment until it returns it, so
+the buffer's previous tile is always complete by then.
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 22 8 16 30
+
+   * - Use
+     - Macro
+     - Count
+     - Size (µm)
+     - Notes
+   * - staging banks 0 to 7
+     - ``fakeregfile_128x64``
+     - 8
+     - 8.36 × 33.6
+     - two-port, address {buffer, row}
+   * - index queue
+     - ``fakeregfile_64x64``
+     - 1
+     - 8.36 × 28.0
+     - 64 beats of two indices
+
+Both macros are two-port register files with one address per port. All their
+pins are on the west edge on M4, so they are placed R0 or MY only. A read is
+clocked at the edge, and its data appears 218 ps later and is captured at the
+following edge, so a staging read takes one cycle plus a capture register.
+Reading a word in the cycle it is written returns the old data. The block
+never does this to a staging word because the core and the block never own a
+buffer at the same time, and the index queue uses its bypass in the only case
+where it could.
+
+The drain reads row r of buffer b by reading all eight banks at {b, r} with
+one shared address and un-swizzles: chunk c comes from bank c ^ r[2:0].
+
+The kit provides only typical Liberty views for these macros, and a
+behavioural model whose ports do not match the LEF, so the project keeps its
+own models with the LEF's pin names. Every figure below that rests on these
+views (read timing at the slow corner, SRAM power) is an estimate. The macros
+have no GDS, so DRC and LVS treat them as black boxes. Their timing is derated
+by 10% rather than the 5% used for cells and nets.
+
+Clocks, resets and modes
+========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 26 22 20
+
+   * - Clock
+     - ``func``
+     - ``shift``
+     - Uncertainty (setup, hold)
+   * - ``clk``
+     - 0.943 ns (1.06 GHz)
+     - 10 ns
+     - 28 ps, 8 ps
+   * - ``pclk``
+     - 5.0 ns, asynchronous
+     - 10 ns
+     - 28 ps, 8 ps
+
+Both modes are timed at SS (0.63 V, 100 °C, maximum RC) and FF (minimum RC),
+with 5% OCV on cells and nets. ``scan_en`` is 0 in ``func`` and 1 in
+``shift``.
+
+Every crossing between ``clk`` and ``pclk`` goes through a ``sync_bit`` or is
+a multi-bit value held stable by a four-phase handshake (the counter
+snapshots). The constraints bound every crossing path to one ``clk`` period
+with ``set_max_delay -ignore_clock_latency`` and remove its hold check with
+``set_false_path -hold``. We do not use a clock group, which would leave these
+paths unbounded.
+
+Every flop has a synchronous reset, because no ASAP7 scan flop has an
+asynchronous one. Each domain's reset pin passes through ``reset_sync`` (two
+synchronizer flops and an output register) and reaches the domain as an
+active-high synchronous reset, ``core_reset`` or ``apb_reset``. The two stages
+of a ``sync_bit`` carry no reset. A register that only tracks a synchronized
+value, such as a handshake acknowledge, loads that value during reset, so
+that leaving reset never looks like a new request. RAM contents are not reset.
+
+``rst_n`` is shared with the core datapath and the L1 store path, which is why
+the east credit counter can safely return to 32. ``presetn`` resets only the
+APB side. The exact cycles of each reset and the minimum lengths are given in
+the interface specification, section Resets.
+
+Clock gating
+------------
+
+``clock_gate`` wraps the kit's ``ICGx1_ASAP7_75t_R`` with ENA = enable | reset
+and SE = ``scan_en``. ORing the reset into the enable lets gated flops see
+their synchronous reset, and the test enable keeps every gate open in shift.
+We gate the slot payload fields (line, rows, tile, wait_id), the 512-bit data
+stages and the descriptor entries. Valid and control bits stay on ungated
+flops.
+
+DFT
+===
+
+The design is full scan. After synthesis a script swaps every flop for
+``SDFH`` and, after placement, stitches 16 chains on ``clk`` and one on
+``pclk`` by location, with ``scan_in[k]`` and ``scan_out[k]`` as chain k. At
+about 7,900 flops a ``clk`` chain holds roughly 500 flops. No chain ends on
+the first stage of a synchronizer. Shift runs at 100 MHz in ``shift`` mode,
+where every clock gate is held open by its test enable. The macros are not
+scanned. A scan shift simulation through every chain checks the stitching.
+
+Spare cells
+===========
+
+Spare cells take 2 to 3% of the standard-cell area, and every 25 × 25 µm
+window of placed logic holds at least one set. A set is one cell of each
+common kind (INV, BUF, NAND2, NOR2, AND2, OR2, XOR2, AOI21, OAI21, AO22) and
+one spare scan flop on a ``clk`` leaf. Windows with ``pclk`` leaves also get a
+``pclk`` spare flop, and at least four ``pclk`` spares sit beside the status
+logic for the A1 flag. Spare flops hang on existing ungated clock leaves and
+sit in the scan chains, so A1 can use them without touching the tree. Spares
+are placed after global placement with their inputs tied, and count towards
+utilization.
+
+A1 readiness
+============
+
+The A1 changes must be made with spare cells and metal alone, so A0 carries
+three nets that synthesis may not restructure. Each is the output of a
+``keep_buffer`` (one ``BUFx2_ASAP7_75t_R`` with dont_touch) and every user
+reads the kept net.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 32 46
+
+   * - Net
+     - Instance
+     - Users
+   * - ``t2_advance``
+     - ``u_t2_advance_keep``
+     - every T2 effect (allocate, merge, replace, push, free count, held
+       count) and the upstream hold
+   * - ``held_event``
+     - ``u_held_event_keep``
+     - HELD counter, A1 held flag
+   * - ``status_read_select``
+     - ``u_status_read_select_keep``
+     - STATUS into the read data register
+
+If allocation were computed apart from the stall net, an ECO on the stall
+alone would hold the upstream row while T2 still allocated, writing a new
+slot every time one freed. The T2 advance and STATUS read paths keep at least
+100 ps of setup slack for the spare gates that A1 adds.
+
+Floorplan
+=========
+
+The outline is a rectangle twice as wide as it is tall (W = 2H), a slot in the
+shader core's floorplan, fixed at RTL freeze. H comes from 48% starting
+utilization (section Derived sizes and margins). The first estimate is a core
+of about 176 × 88 µm, which the first synthesis replaces.
+
+Macro row
+---------
+
+The nine macros stand in one row flush with the south core edge, so that no
+strip of rows narrower than 14 µm is left without taps. From west to east:
+
+* the index queue, R0, with its pins facing west toward the index registers
+* banks 0 to 7 as four facing pairs, even bank MY and odd bank R0, so that the
+  two banks of a pair face each other across a 12 µm pin channel
+
+Pairs stand 2 µm apart, back to back.
+
+Each channel holds its two banks' read capture registers and their hold
+buffers. The row is about 131 µm wide (8.36 + 2 + 4 × 28.72 + 3 × 2).
+
+Placement regions
+-----------------
+
+The west input registers form a column along the west edge and the east
+output registers a column along the east edge. The band above the macro row
+carries the write lanes into the banks and the read data east. The tracker is
+one compact cluster in the middle of that band, with the address generator and
+descriptor queue west of it and the drain east of it. The APB logic sits under
+its pins.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 60 12
+
+   * - Edge
+     - Groups, in order
+     - Pins
+   * - west
+     - north to south: ``td_``, ``tw_`` lanes 0 to 7, ``ix_``, ``rc_``
+     - 801
+   * - east
+     - north to south: ``st_`` data lanes, ``st_be``, ``st_addr``, ``st_id``,
+       ``st_valid``, ``st_last``, then ``st_credit`` and ``ak_``
+     - 648
+   * - north
+     - ``clk`` and ``rst_n`` at the middle, with APB, ``pclk``, ``presetn`` and
+       scan in the east half
+     - 120
+
+Every signal pin is on M4 or M6, north pins included. On an 88 µm edge the
+west pins take about one M4 track in four and one M6 track in three when split
+evenly between the layers. Signals route on M2 to M7.
+
+Power grid
+==========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Layer
+     - Use
+   * - M1, M2
+     - standard-cell rails
+   * - M5, M6
+     - straps over the core, plus M5 straps over the full height of every
+       macro with a V4 on every supply bar, and M6 straps crossing the macro
+       row every 5 to 10 µm
+   * - M7, M8
+     - straps, with the M8 straps as the block's supply pins
+
+The parent's M9 is assumed to cross the M8 straps every 20 µm. Those crossings
+are the feed points given to sign-off, never the whole strap. Each SRAM has 44
+thin M4 bars per rail spread over its whole height (one every 0.77 µm on a
+staging bank), not one bar at an edge. A staging macro draws 2.5 mW and the
+index macro 1.5 mW, which at 0.7 V is 3.6 mA and 2.1 mA. Fed only where the
+bars meet the core grid, minimum M5 straps would drop about 70 mV, so the
+macro grid above is needed to stay within budget.
+
+The limit is 3% static IR drop per rail, 21 mV of 0.7 V on VDD and the same on
+VSS, measured from the M9 feed points. The parent's drop down to those points
+is in the parent's own budget.
+
+Derived sizes and margins
+=========================
+
+Outline
+-------
+
+Starting utilization counts the standard-cell area of the netlist that enters
+placement, with scan flops swapped and spares inserted, over the core area
+less the macro footprints and their halos:
+
+   2H² = A_cells / 0.48 + A_macros
+
+With A_cells about 6,000 µm² (5,300 of logic, 580 from the scan swap, about
+130 of spares) and A_macros about 3,000 µm² (2,481 of footprints plus halos),
+2H² = 12,500 + 3,000 and H = 88 µm, W = 176 µm. Clock tree, repair and hold
+buffers then add 8 to 24% of cell area. The same formula is applied to the
+first synthesis and the result is fixed at RTL freeze.
+
+Slot lifetime and round trip
+----------------------------
+
+A slot is busy from its allocation in T2 until T2 can allocate it again. With
+the pipeline above that is 6 cycles to the last beat of a one-beat write, the
+round trip R from that beat to its acknowledge, and 4 cycles to register the
+acknowledge, free the slot, return it to the free set and allocate it. The
+lifetime is R + 10. With every row on its own line, one row a cycle needs one
+slot a cycle, so R ≤ SLOTS − 10. A1 keeps one slot back for a tile's last row,
+so the workload acknowledges at R = SLOTS − 11 and A1 loses no rate. At 48
+slots that is R = 37. Every stage added to the drain lengthens the lifetime
+and lowers the permitted R by one.
+
+Four-buffer bound and SLOTS
+---------------------------
+
+At one row a cycle the four tile buffers must each be reused every 4 × 32 =
+128 cycles. One buffer is busy for the 32 cycles of its write, the latency L
+to its first beat, 31 more cycles to its last beat, R to that beat's
+acknowledge, and about 4 cycles to complete, return on ``rc_`` and be written
+again:
+
+   32 + L + 31 + R + 4 ≤ 128, so R ≤ 61 − L = 49 with L = 12
+
+Slots beyond R + 10 = 59 could never be used at a round trip the buffers
+allow, so SLOTS is capped at 59. A stage added ahead of the tracker raises L
+without lengthening the slot lifetime and lowers the cap by one. A stage in
+the drain raises both, and leaves the cap where it is.
+
+SLOTS is set by the first synthesis within 32 to 59: the value whose estimated
+placed instance count comes nearest the planned 50,000, but never above the cap. If
+the count is still far off, the planned size is corrected rather than padded.
+SLOTS = 48 until the first synthesis.
+
+Spare share
+-----------
+
+A clk set of the kinds above in the smallest kit sizes is about 1.2 µm² (0.82
+µm² of gates and a 0.36 µm² ``SDFHx1``). On about 6,000 µm² of cells, 2 to 3%
+is 120 to 180 µm², or 100 to 150 sets. The placed logic covers about 20
+windows, so a window holds five to seven sets on average and every window
+at least one. These counts are recomputed from the placed design.
+
+Threshold voltage
+-----------------
+
+SLVT cells are at most 28% of all cells, LVT is unrestricted. The T1 compare
+broadcasts a 41-bit line to SLOTS comparators and reduces the hits in one
+cycle. We estimate it at about 880 ps with OCV, which leaves about 35 ps in
+LVT and is about 135 ps short in RVT, so the tracker is mapped to LVT and SLVT
+is used only within the share. These figures are estimates until placed
+timing.
+
+Timing targets
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 48 52
+
+   * - Item
+     - Target
+   * - ``clk`` period, ``func``
+     - 0.943 ns at SS, setup uncertainty 28 ps, hold 8 ps
+   * - ``pclk`` period, ``func``
+     - 5.0 ns
+   * - both clocks, ``shift``
+     - 10 ns
+   * - port budgets
+     - west 360 ps, east 470 ps, APB 2.0 ns, all 2.0 ns in ``shift``
+   * - port register clock arrival
+     - within 5% of the period (47 ps) of the mean arrival
+   * - T2 advance and STATUS read paths
+     - at least 100 ps setup slack
+   * - SRAM inputs
+     - hold met against the macros' 50 ps hold requirement, which the
+       typical-only views give for every corner (estimate)
+   * - clock crossings
+     - one ``clk`` period, hold not checked
+   * - SLVT share
+     - at most 28% of cells
+   * - static IR drop
+     - 3% per rail (21 mV)
+   * - index to first beat
+     - at most 16 cycles (12 planned)
+   * - sustained rate
+     - 1,000 rows per 1,000 cycles at R = SLOTS − 11
+
+Risks
+=====
+
+* The T1 compare, hit reduction and bypass in one cycle (section Threshold
+  voltage).
+* The 512-bit read, de-swizzle and drain past the macros to the east edge,
+  with about 1,450 signal pins on the two short edges.
+* IR drop at the SRAM supply bars.
+* Hold at the SRAM inputs (50 ps at every corner), and port register skew
+  across 176 µm.
