@@ -732,9 +732,10 @@ The two resets are independent. Each pin is sampled by a two-flop
 synchronizer followed by one register, which gives the domain its internal
 synchronous reset three edges after the pin changes, on assertion and on
 release. The ready outputs ``tw_ready``, ``ix_ready``, ``td_ready`` and
-``apb_pready`` are registered and cleared by the internal reset, and a
-registered out-of-reset flag keeps them low for one more cycle after it
-falls. The tables below give the exact edges.
+``apb_pready`` are registered, masked by the internal reset while it is
+high, and kept low for one more cycle after it falls by a registered
+out-of-reset flag. So no port takes a transfer into logic that is in reset.
+The tables below give the exact edges.
 
 Core reset
 ----------
@@ -756,12 +757,13 @@ and again from 1 at the first edge that samples it high.
    * - Edge
      - Effect
    * - assert 1 to 3
-     - Normal operation. Internal reset rises at edge 3.
+     - Normal operation. Internal reset rises at edge 3, and the readys fall
+       with it, so edge 3 is the last edge that can take a west transfer.
    * - assert 4
-     - Every register is reset. From this edge on the readys, ``st_valid``
-       and ``rc_valid`` are low. West and east transfers can still be taken
-       at edges 1 to 4 in both directions. Those into the block are
-       discarded, and a write cut by the reset may lack its ``st_last``.
+     - Every register is reset. From this edge on ``st_valid`` and
+       ``rc_valid`` are low. Beats and credit returns can still leave the
+       block at edges 1 to 4, and a write cut by the reset may lack its
+       ``st_last``.
    * - release 1 to 3
      - Still in reset. Internal reset falls at edge 3.
    * - release 4
@@ -781,7 +783,7 @@ APB reset
 0x1, ROWS to TILES to 0) while traffic goes on. If software had cleared
 ``merge_enable``, the tracker sees it return to 1 within three ``clk`` cycles,
 which the ordering rules allow. STATUS keeps its flags. With the same edge
-numbering in ``pclk``, ``apb_pready`` is low from assert edge 4 and rises at
+numbering in ``pclk``, ``apb_pready`` is low from assert edge 3 and rises at
 release edge 5, so an access can complete at release edge 6 at the earliest.
 An access that meets the reset is held with ``apb_pready`` low and completes
 after it as an ordinary access: a read returns the current value, and a write

@@ -31,6 +31,7 @@ module apb_regs (
 
   // pclk side
   logic        out_of_reset;
+  logic        apb_pready_q;
   logic        control_merge_enable;
   logic        transfer_done;
   logic        handshake_write;
@@ -260,14 +261,18 @@ module apb_regs (
   always_ff @(posedge pclk) begin
     if (apb_reset) begin
       out_of_reset <= 1'b0;
-      apb_pready <= 1'b0;
+      apb_pready_q <= 1'b0;
     end else begin
       out_of_reset <= 1'b1;
-      apb_pready <= out_of_reset
+      apb_pready_q <= out_of_reset
                   & ~clear_pending_next & ~clear_request_next & ~clear_release_next
                   & ~snapshot_pending_next & ~snapshot_request_next & ~snapshot_release_next;
     end
   end
+
+  // The internal reset masks ready in the cycle it rises, so no transfer is taken into
+  // logic that is already being reset.
+  assign apb_pready = apb_pready_q & ~apb_reset;
 
   // STATUS copy
   for (genvar i = 0; i < 4; i++) begin : g_status_sync

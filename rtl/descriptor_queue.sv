@@ -30,6 +30,7 @@ module descriptor_queue (
   localparam int ENTRY_BITS = 76;
 
   logic                  out_of_reset;
+  logic        td_ready_q;
   logic                  accept;
   logic [ENTRY_BITS-1:0] incoming;
 
@@ -140,12 +141,16 @@ module descriptor_queue (
   always_ff @(posedge clk) begin
     if (reset) begin
       out_of_reset <= 1'b0;
-      td_ready <= 1'b0;
+      td_ready_q <= 1'b0;
     end else begin
       out_of_reset <= 1'b1;
-      td_ready <= out_of_reset & (held_next != 3'd4);
+      td_ready_q <= out_of_reset & (held_next != 3'd4);
     end
   end
+
+  // The internal reset masks ready in the cycle it rises, so no transfer is taken into
+  // logic that is already being reset.
+  assign td_ready = td_ready_q & ~reset;
 
   // Tile table
   for (genvar b = 0; b < 4; b++) begin : g_table

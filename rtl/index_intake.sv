@@ -15,6 +15,7 @@ module index_intake (
 );
 
   logic        out_of_reset;
+  logic        ix_ready_q;
   logic        accept;
   logic        input_valid;
   logic [63:0] input_data;
@@ -144,11 +145,15 @@ module index_intake (
   always_ff @(posedge clk) begin
     if (reset) begin
       out_of_reset <= 1'b0;
-      ix_ready <= 1'b0;
+      ix_ready_q <= 1'b0;
     end else begin
       out_of_reset <= 1'b1;
-      ix_ready <= out_of_reset & room_next;
+      ix_ready_q <= out_of_reset & room_next;
     end
   end
+
+  // The internal reset masks ready in the cycle it rises, so no transfer is taken into
+  // logic that is already being reset.
+  assign ix_ready = ix_ready_q & ~reset;
 
 endmodule

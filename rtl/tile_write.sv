@@ -14,6 +14,7 @@ module tile_write (
 );
 
   logic         out_of_reset;
+  logic        tw_ready_q;
   logic         accept;
   logic         input_valid;
   logic [7:0]   input_bank_en;
@@ -28,12 +29,16 @@ module tile_write (
   always_ff @(posedge clk) begin
     if (reset) begin
       out_of_reset <= 1'b0;
-      tw_ready <= 1'b0;
+      tw_ready_q <= 1'b0;
     end else begin
       out_of_reset <= 1'b1;
-      tw_ready <= out_of_reset;
+      tw_ready_q <= out_of_reset;
     end
   end
+
+  // The internal reset masks ready in the cycle it rises, so no transfer is taken into
+  // logic that is already being reset.
+  assign tw_ready = tw_ready_q & ~reset;
 
   assign accept = tw_valid & tw_ready;
 
