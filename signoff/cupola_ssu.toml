@@ -4,9 +4,9 @@ design = "design.json"
 patience = 4
 
 [files]
-synth = "build/flow/results/1_synth.v"
-odb = "build/flow/results/6_final.odb"
-gds = "build/flow/results/6_final.gds"
+synth = "build/flow/1_2_yosys.v"
+odb = "build/flow/final.odb"
+gds = "build/flow/final.gds"
 
 # Staging banks and index queue: the kit's typical-only views, own behavioural models
 [[macro]]
