@@ -1,0 +1,45 @@
+# Project checks on the RTL and the flow's results
+
+checks_default_goal := $(.DEFAULT_GOAL)
+
+FLOW_DIR ?= build/flow
+OPENROAD ?= openroad
+CHECK_DIR ?= build/checks
+
+XCHECK_NETLIST ?= $(FLOW_DIR)/1_2_yosys.v
+A1_SYNTH_DB ?= $(FLOW_DIR)/1_synth.odb
+A1_PLACED_DB ?= $(FLOW_DIR)/place.odb
+SLVT_DB ?= $(FLOW_DIR)/place.odb
+SPARES_DB ?= $(FLOW_DIR)/place.odb
+
+# The databases are not prerequisites, so a check never starts a flow run.
+# A missing result fails the check.
+openroad_check = mkdir -p $(CHECK_DIR) && \
+	$(3) $(OPENROAD) -no_init -exit scripts/$(1).tcl > $(CHECK_DIR)/$(2).log 2>&1; \
+	status=$$?; grep -v '^\[INFO\|^OpenROAD\|^Features\|license' $(CHECK_DIR)/$(2).log; exit $$status
+
+.PHONY: checks xcheck-rtl xcheck-netlist a1-readiness slvt spares-check
+
+checks: xcheck-rtl a1-readiness slvt spares-check
+
+# Four-state reset check
+xcheck-rtl:
+	CHECK_DIR=$(CHECK_DIR)/xcheck_reset scripts/xcheck_reset
+
+xcheck-netlist:
+	CHECK_DIR=$(CHECK_DIR)/xcheck_reset scripts/xcheck_reset $(XCHECK_NETLIST)
+
+# Anchors on the synthesized netlist, then anchors and spare flop clocks
+# once placed
+a1-readiness:
+	@$(call openroad_check,check_a1_readiness,a1_readiness_synth,CHECK_DB=$(A1_SYNTH_DB) CHECK_SPARES=0)
+	@$(call openroad_check,check_a1_readiness,a1_readiness_placed,CHECK_DB=$(A1_PLACED_DB) CHECK_SPARES=1)
+
+slvt:
+	@$(call openroad_check,check_slvt,slvt,CHECK_DB=$(SLVT_DB))
+
+# Named apart from the flow's spares stage
+spares-check:
+	@$(call openroad_check,check_spares,spares,CHECK_DB=$(SPARES_DB))
+
+.DEFAULT_GOAL := $(checks_default_goal)
