@@ -19,9 +19,8 @@ holds an east credit. Cycles are counted in edges of ``clk`` unless
 ``pclk`` is named. All vectors are packed, with bit 0 the least significant.
 
 ``SLOTS`` is the number of write tracker slots, a parameter of ``cupola_ssu``
-whose default is the implemented value. SLOTS = 48 until the first synthesis,
-which fixes it between 32 and 59 (the block specification, section Derived
-sizes and margins). A write ID is a slot number, so IDs run from 0 to SLOTS − 1.
+whose default is the implemented value, SLOTS = 59 (the block specification,
+section Derived sizes and margins). A write ID is a slot number, so IDs run from 0 to SLOTS − 1.
 
 Ports
 =====

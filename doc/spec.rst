@@ -602,7 +602,15 @@ the drain raises both, and leaves the cap where it is.
 SLOTS is set by the first synthesis within 32 to 59: the value whose estimated
 placed instance count comes nearest the planned 50,000, but never above the cap. If
 the count is still far off, the planned size is corrected rather than padded.
-SLOTS = 48 until the first synthesis.
+
+The first synthesis and placement gave 37,998 placed standard cells at 48
+slots and 42,011 at 59, so a slot costs about 365 placed cells. Clock tree,
+hold and repair buffers are expected to add 4,000 to 8,000 more (about five
+hold buffers on each SRAM input, and hold buffers on scan paths). At 59 the
+block then lands at 46,000 to 50,000 cells, nearest the plan, so SLOTS = 59,
+the cap. The workload then runs at R = 48, one cycle inside the buffer bound
+with L = 12, so the sustained rate has almost no margin, and a stage added
+anywhere ahead of the tracker must lower SLOTS.
 
 Spare share
 -----------

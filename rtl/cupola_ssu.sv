@@ -1,6 +1,6 @@
 // Cupola-SSU, the indexed scatter row-store unit of a shader core
 module cupola_ssu #(
-  parameter int SLOTS = 48
+  parameter int SLOTS = 59
 ) (
   input  logic         clk,
   input  logic         rst_n,

@@ -5,7 +5,7 @@
 // slot when that slot cannot take the row. Ready slots are queued for the drain, and a registered
 // acknowledge frees its slot and releases the slot waiting on it.
 module write_tracker #(
-  parameter int SLOTS = 48
+  parameter int SLOTS = 59
 ) (
   input  logic        clk,
   input  logic        reset,

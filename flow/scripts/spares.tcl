@@ -69,6 +69,7 @@ set core [$block getCoreArea]
 set columns [expr {int(ceil([$core dx] / double($dbu) / $window))}]
 set rows [expr {int(ceil([$core dy] / double($dbu) / $window))}]
 set logic [dict create]
+set bounds [dict create]
 set centres [dict create]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -81,10 +82,32 @@ foreach inst [$block getInsts] {
   dict lappend centres $key [list $x $y $area]
 }
 
-# A window holds logic when its cells cover a tenth of it
+# Every window that holds rows gets sets, including the narrow ones at the
+# core's north and east edges. Legalization and repair move logic into
+# windows that the trial placement left nearly empty, so logic area only
+# ranks the windows.
 set windows {}
-dict for {key area} $logic {
-  if {$area >= 0.1 * $window * $window} {
+for {set column 0} {$column < $columns} {incr column} {
+  for {set row 0} {$row < $rows} {incr row} {
+    set left [expr {[$core xMin] + int($column * $window * $dbu)}]
+    set bottom [expr {[$core yMin] + int($row * $window * $dbu)}]
+    set right [expr {min([$core xMax], $left + int($window * $dbu))}]
+    set top [expr {min([$core yMax], $bottom + int($window * $dbu))}]
+    set has_rows 0
+    foreach site_row [$block getRows] {
+      set box [$site_row getBBox]
+      if {[$box xMax] > $left && [$box xMin] < $right && [$box yMin] >= $bottom && [$box yMin] < $top} {
+        set has_rows 1
+        break
+      }
+    }
+    if {!$has_rows} continue
+    set key [list $column $row]
+    set area [expr {[dict exists $logic $key] ? [dict get $logic $key] : 0.0}]
+    if {![dict exists $centres $key]} {
+      dict set centres $key [list [list [expr {($left + $right) / 2}] [expr {($bottom + $top) / 2}] 1.0]]
+    }
+    dict set bounds $key [list $left $bottom $right $top]
     lappend windows [list $key $area]
   }
 }
@@ -100,19 +123,58 @@ set per_window [expr {$total_sets / [llength $windows]}]
 set extra [expr {$total_sets % [llength $windows]}]
 
 # Nearest row that can hold a run of cells of the given width, and the
-# left edge of the run there
-proc row_spot {x y width} {
+# left edge of the run there. Spots inside the given x range come first.
+proc row_spot {x y width {low {}} {high {}}} {
   set best {}
   foreach row [[ord::get_db_block] getRows] {
     set box [$row getBBox]
-    if {[$box dx] < $width} continue
-    set left [expr {min(max($x - $width / 2, [$box xMin]), [$box xMax] - $width)}]
-    set distance [expr {abs($left + $width / 2 - $x) + abs([$box yMin] - $y)}]
+    set row_left [$box xMin]
+    set row_right [$box xMax]
+    set outside 0
+    if {$low ne "" && min($row_right, $high) - max($row_left, $low) >= $width} {
+      set row_left [expr {max($row_left, $low)}]
+      set row_right [expr {min($row_right, $high)}]
+    } elseif {$low ne ""} {
+      set outside 1
+    }
+    if {$row_right - $row_left < $width} continue
+    set left [expr {min(max($x - $width / 2, $row_left), $row_right - $width)}]
+    set distance [expr {abs($left + $width / 2 - $x) + abs([$box yMin] - $y) + $outside * 1e9}]
     if {$best eq "" || $distance < [lindex $best 0]} {
       set best [list $distance $left [$box yMin]]
     }
   }
   return [lrange $best 1 2]
+}
+
+# Widest piece of any row inside a window
+proc window_room {left right bottom top} {
+  set room 0
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] < $bottom || [$box yMin] >= $top} continue
+    set room [expr {max($room, min([$box xMax], $right) - max([$box xMin], $left))}]
+  }
+  return $room
+}
+
+# Cells of a run in groups no wider than the given room
+proc split_run {cells room} {
+  set groups {}
+  set group {}
+  set width 0
+  foreach inst $cells {
+    set cell_width [[$inst getMaster] getWidth]
+    if {$group ne "" && $width + $cell_width > $room} {
+      lappend groups $group
+      set group {}
+      set width 0
+    }
+    lappend group $inst
+    incr width $cell_width
+  }
+  lappend groups $group
+  return $groups
 }
 
 # A run of spare cells side by side from (x, y), fixed for the placer
@@ -203,11 +265,22 @@ foreach entry $windows {
       incr apb_spares
     }
 
-    # Sets of one window stack two rows apart around the logic's centre
-    set width [run_width $cells]
-    set offset [expr {($index - ($count - 1) / 2.0) * 2 * [$flop_master getHeight]}]
-    lassign [row_spot $centre_x [expr {$centre_y + $offset}] $width] left bottom
-    place_run $cells $left $bottom
+    # Sets of one window stack around the logic's centre. A set that is
+    # wider than the window's widest row piece (a pin channel between
+    # banks) is split over successive rows, so that it stays in the window.
+    lassign [dict get $bounds $key] window_left window_bottom window_right window_top
+    set room [window_room $window_left $window_right $window_bottom $window_top]
+    set groups [split_run $cells $room]
+    set pitch [expr {([llength $groups] + 1) * [$flop_master getHeight]}]
+    set offset [expr {($index - ($count - 1) / 2.0) * $pitch}]
+    set spot_y [expr {min(max($centre_y + $offset, $window_bottom), $window_top - [$flop_master getHeight])}]
+    foreach group $groups {
+      set width [run_width $group]
+      set x [expr {min(max($centre_x, $window_left + $width / 2.0), $window_right - $width / 2.0)}]
+      lassign [row_spot $x $spot_y $width $window_left $window_right] left bottom
+      place_run $group $left $bottom
+      set spot_y [expr {$bottom + [$flop_master getHeight]}]
+    }
     lappend spares {*}$cells
     incr set_count
   }
