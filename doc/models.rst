@@ -124,7 +124,8 @@ Decisions
 
 We had to settle these points to write the models. The specification carries them.
 
-* When T2 and an acknowledge both push the ready queue in one cycle, T2's slot goes first.
+* When T2 and an acknowledge both push the ready queue in one cycle, T2's slot goes first. The RTL puts the
+  acknowledge's slot first. The two are on different lines, so L1 cannot tell the orders apart.
 * The acknowledge finds the slot waiting on it in the registered table. A slot that T2 allocates in the same
   cycle is covered only by the acknowledge bypass. Without that bypass the pipeline model fails "a waiting
   slot waits on a valid slot of its line" in 6 cycles (run by hand, not kept as a switch).

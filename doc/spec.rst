@@ -270,9 +270,10 @@ Ready queue
 -----------
 
 The ready queue is a FIFO of slot numbers with ``SLOTS`` entries. A slot is in
-it at most once, so it never overflows. It takes up to two pushes a cycle, T2's
-slot first and then the waiter released by an acknowledge, and one pop by the
-drain. Writes therefore leave oldest-ready first and none starves. A chain of
+it at most once, so it never overflows. It takes up to two pushes a cycle, the waiter released by an acknowledge
+first and then T2's slot, and one pop by the drain. The two slots of one
+cycle are always on different lines, so their order cannot be seen in L1 and
+the pipeline model takes them the other way round. Writes therefore leave oldest-ready first and none starves. A chain of
 waiting slots always ends in a slot that does not wait, which is in the queue
 or already sent, so the tracker cannot deadlock while credits and
 acknowledges return.
