@@ -16,8 +16,18 @@ options.lefdef_config.lef_files = lefs
 options.lefdef_config.produce_cell_outlines = True
 
 view = pya.LayoutView()
-view.load_layout(def_path := globals().get("def", None) or os.environ["DEF"], options, True)
+view.load_layout(globals()["def"], options, True)
 view.max_hier()
+
+# Supply straps above M4 hide the placement, so only rails, pins and outlines show
+hidden = ("M5", "M6", "M7", "M8", "M9", "V4", "V5", "V6", "V7", "V8")
+iterator = view.begin_layers()
+while not iterator.at_end():
+    properties = iterator.current()
+    if properties.source_name in hidden or any(properties.source.startswith(name + " ") or properties.source.startswith(name + "/") for name in hidden):
+        properties.visible = False
+        view.set_layer_properties(iterator, properties)
+    iterator.next()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
