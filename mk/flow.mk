@@ -22,6 +22,9 @@ slow_libs = $(foreach vt,LVT RVT SLVT,$(sort $(wildcard $(platform_dir)/lib/NLDM
             $(platform_dir)/lib/NLDM/fakeregfile_128x64.lib \
             $(platform_dir)/lib/NLDM/fakeregfile_64x64.lib
 
+# Fast corner views, for hold repair after the clock tree
+fast_libs = $(subst _SS_,_FF_,$(slow_libs))
+
 VERILOG_FILES ?= $(sort $(wildcard $(flow_root)/rtl/*.sv))
 stage_scripts = $(flow_root)/flow/scripts/load.tcl
 
@@ -32,7 +35,7 @@ orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE_CELLS)' VERILOG_FILES='$(VERILOG_FILES)'
 
 stage_env = FLOW_DIR=$(flow_work) NUM_CORES=$(NUM_CORES) PLATFORM_DIR=$(platform_dir) \
-	LIB_FILES='$(slow_libs)' DONT_USE_CELLS='$(DONT_USE_CELLS)' \
+	LIB_FILES='$(slow_libs)' FAST_LIB_FILES='$(fast_libs)' DONT_USE_CELLS='$(DONT_USE_CELLS)' \
 	SDC_FUNC=$(flow_root)/constraints/func.sdc
 
 # A stamp holds the checksums of a step's inputs and is rewritten only when
@@ -43,7 +46,7 @@ define stamp_recipe
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: FORCE synth module_stat floorplan pdn scan_swap spares place timing_report check_floorplan
+.PHONY: FORCE synth module_stat floorplan pdn scan_swap spares place scan_stitch cts global_route route gds power_sources timing_report check_floorplan
 
 # Synthesis
 synth_inputs = $(VERILOG_FILES) $(flow_root)/flow/config.mk $(flow_root)/constraints/func.sdc
@@ -83,6 +86,38 @@ $(eval $(call flow_stage,pdn,floorplan))
 $(eval $(call flow_stage,scan_swap,pdn))
 $(eval $(call flow_stage,spares,scan_swap))
 $(eval $(call flow_stage,place,spares,$(flow_root)/constraints/func.sdc))
+$(eval $(call flow_stage,scan_stitch,place))
+$(eval $(call flow_stage,cts,scan_stitch,$(flow_root)/constraints/func.sdc $(flow_root)/flow/scripts/corners.tcl))
+$(eval $(call flow_stage,global_route,cts,$(flow_root)/constraints/func.sdc $(flow_root)/flow/scripts/corners.tcl))
+$(eval $(call flow_stage,route,global_route,$(flow_root)/constraints/func.sdc $(flow_root)/flow/scripts/corners.tcl))
+
+# GDS
+# KLayout reads the LEFs by paths relative to the DEF's folder, so the
+# technology file is written for build/flow. The register files have no
+# layout and stay empty cells.
+klayout_lefs = $(platform_dir)/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,L R SL,$(platform_dir)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(platform_dir)/lef/fakeregfile_128x64.lef $(platform_dir)/lef/fakeregfile_64x64.lef
+cell_gds = $(foreach vt,L R SL,$(platform_dir)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/route.odb
+	@echo "== gds"
+	@mkdir -p $(flow_work)/objects
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(platform_dir)/KLayout/asap7.lyt \
+		--output $(flow_work)/objects/klayout.lyt --lef-files $(klayout_lefs) --reference-dir $(flow_work)
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=cupola_ssu -rd in_def=$(flow_work)/final.def \
+		-rd in_files='$(cell_gds)' -rd seal_file= -rd out_file=$(flow_work)/final.gds \
+		-rd tech_file=$(flow_work)/objects/klayout.lyt -rd layer_map= \
+		-r $(FLOW_HOME)/util/def2stream.py > $(flow_work)/logs/gds.log 2>&1 \
+		|| { tail -20 $(flow_work)/logs/gds.log; exit 1; }
+
+gds: $(FLOW_DIR)/final.gds
+
+# Supply feed points for sign-off, from the power grid
+power_sources: $(FLOW_DIR)/pdn.odb
+	@cd $(flow_root) && $(stage_env) SOURCES_FILE=$(flow_root)/signoff/cupola_ssu.power.toml \
+		$(OPENROAD) -no_init -exit flow/scripts/power_sources.tcl > $(flow_work)/logs/power_sources.log 2>&1 \
+		|| { tail -20 $(flow_work)/logs/power_sources.log; exit 1; }
 
 # Timing at the slow corner after placement
 timing_report: $(FLOW_DIR)/place.odb

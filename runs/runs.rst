@@ -2,9 +2,10 @@
 Runs
 ====
 
-Every flow run that decided something, newest last. Timing is at the slow
+Every flow run that decided something, newest last. Up to P6, timing is at the slow
 corner (SS, 0.63 V, 100 C) in mode ``func`` with ideal clocks and placement
-parasitics, since no run has reached the clock tree yet. Overflow and DRC
+parasitics. From C1 on, clocks are propagated, setup is at SS and hold at FF,
+with placement parasitics for C runs and global-route parasitics for G runs. Overflow and DRC
 columns stay empty until a run reaches global and detailed routing. Cells are
 placed standard cells without taps. Runs P1 to P3 used RTL that was still
 changing between runs and was not committed as run, so they are kept only for
@@ -109,8 +110,81 @@ the trend.
      - 41,942
      - 6,801
      - 48.4%
+   * - C1
+     - none
+     - 59
+     - cts, hold repair with BUFx2
+     - +1.4
+     - 0
+     - +2.3
+     - not run
+     - not run
+     - 57,719
+     - 8,321
+     - 59.2%
+   * - G1
+     - none
+     - 59
+     - global_route from C1, upper layers reduced by 0.2
+     - not read
+     - not read
+     - not read
+     - 62
+     - not run
+     - 57,719
+     - 8,321
+     - 59.2%
+   * - C2
+     - none
+     - 59
+     - cts, hold repair with HB delay cells
+     - −34.6
+     - −112
+     - +3.6
+     - not run
+     - not run
+     - 49,913
+     - 7,929
+     - 56.4%
+   * - G2
+     - none
+     - 59
+     - global_route from C2, upper layers reduced by 0.1, hold repair with BUFx2
+     - not read
+     - not read
+     - −56 (stopped)
+     - 0
+     - not run
+     - about 54,000
+     - not read
+     - not read
+   * - G3
+     - none
+     - 59
+     - global_route from C2, setup repair only
+     - +3.7
+     - 0
+     - −90.6
+     - 0
+     - not run
+     - 50,010
+     - 7,940
+     - 56.5%
+   * - G4
+     - none
+     - 59
+     - global_route from C2, hold repair with HB delay cells
+     - +5.6
+     - 0
+     - −2.4
+     - 0
+     - not run
+     - 52,012
+     - 8,145
+     - 57.9%
 
 Records: ``first_synthesis.rst`` (P4 and S59, the slot count and the
 outline), ``spare_windows.rst`` (P4 and P5, spares in every window) and
-``placement_p06.rst`` (P6, the worst paths). The picture ``p06_place.png``
+``placement_p06.rst`` (P6, the worst paths) and ``backend_routing.rst``
+(C1 to G4, clock tree, hold repair and global route). The picture ``p06_place.png``
 shows P6 with the straps above M4 hidden.

@@ -1,0 +1,46 @@
+# Slow and fast corners in one session
+
+# Stage database with the SS and FF views. The register files have only a
+# typical view, which serves both corners.
+proc read_stage_corners {stage} {
+  set_thread_count $::env(NUM_CORES)
+  suppress_message STA 1212
+  define_corners ss ff
+  foreach lib $::env(LIB_FILES) {
+    read_liberty -corner ss $lib
+  }
+  foreach lib $::env(FAST_LIB_FILES) {
+    read_liberty -corner ff $lib
+  }
+  read_db $::env(FLOW_DIR)/$stage.odb
+  set_dont_use $::env(DONT_USE_CELLS)
+
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
+  set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
+}
+
+# Functional constraints on a built tree
+# Port budgets then count from the mean arrival at each corner. scan_en is
+# left free, so that the shift paths into SI get their hold repair.
+proc read_constraints_propagated {} {
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC_FUNC)
+  set_propagated_clock [all_clocks]
+  unset_case_analysis [get_ports scan_en]
+}
+
+# Slack summary of both corners, in ps (the timer works in seconds)
+proc report_corners {file} {
+  set report [open $file w]
+  foreach corner {ss ff} {
+    set scene [sta::find_scene $corner]
+    puts $report [format "%-3s setup WNS %8.1f ps  TNS %10.1f ps  hold WNS %8.1f ps  TNS %10.1f ps" $corner \
+      [expr {1e12 * [sta::worst_slack_scene $scene max]}] \
+      [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene max]}] \
+      [expr {1e12 * [sta::worst_slack_scene $scene min]}] \
+      [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene min]}]]
+  }
+  close $report
+  puts [exec cat $file]
+}

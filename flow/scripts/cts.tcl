@@ -1,0 +1,143 @@
+# Clock trees, timing repair at both corners and legalization
+source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] corners.tcl]
+read_stage_corners scan_stitch
+read_constraints
+unset_case_analysis [get_ports scan_en]
+
+set block [ord::get_db_block]
+
+# Register file clocks off the tree
+# The builder would put the nine macros on a tree of their own, clocked well
+# ahead of the registers that feed them. They join the register tree after.
+set macro_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach pin {rclk wclk} {
+    set iterm [$inst findITerm $pin]
+    if {[[$iterm getNet] getName] ne "clk"} {
+      error "[$inst getName]/$pin is not on clk"
+    }
+    $iterm disconnect
+    lappend macro_clocks $iterm
+  }
+}
+
+# Trees
+# The platform's clock wire estimate is M2-like. The trunks run on M5 and
+# above, and M5 has less than half the resistance.
+set_wire_rc -clock -layer M5
+set_routing_layers -signal M2-M7 -clock M4-M7
+clock_tree_synthesis \
+  -root_buf BUFx16f_ASAP7_75t_L \
+  -buf_list {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
+  -sink_clustering_enable \
+  -sink_clustering_size 20 \
+  -sink_clustering_max_diameter 30 \
+  -repair_clock_nets
+
+# Ungated nets of the clk tree that reach registers
+proc register_leaves {} {
+  set block [ord::get_db_block]
+  set pending [list [[$block findBTerm clk] getNet]]
+  set leaves {}
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set has_flop 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[is_flop $master]} {
+        set has_flop 1
+      } elseif {[string match BUF* [$master getName]] || [string match INV* [$master getName]]} {
+        # Dummy loads of the tree drive nothing
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend pending $output
+        }
+      }
+    }
+    if {$has_flop} {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return {}
+}
+
+# Macro clocks on the nearest register leaf
+set leaves {}
+foreach net [register_leaves] {
+  set driver [driver_of $net]
+  if {$driver eq ""} continue
+  lassign [$driver getLocation] x y
+  lappend leaves [list $net $x $y]
+}
+foreach iterm $macro_clocks {
+  set box [$iterm getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best {}
+  foreach leaf $leaves {
+    lassign $leaf net x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $net]
+    }
+  }
+  $iterm connect [lindex $best 1]
+  puts [format "%s/%s on %s, %.1f um from its driver" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
+    [[lindex $best 1] getName] [expr {[lindex $best 0] / double([$block getDbUnitsPerMicron])}]]
+}
+connect_supplies
+
+# Legalize the tree
+estimate_parasitics -placement
+detailed_placement
+
+# Constraints on the built tree
+read_constraints_propagated
+estimate_parasitics -placement
+file mkdir $::env(FLOW_DIR)/reports
+tee -quiet -file $::env(FLOW_DIR)/reports/cts_skew.txt {report_clock_skew}
+report_corners $::env(FLOW_DIR)/reports/cts_before_repair.txt
+
+# Repair
+# Hold is repaired with 10 ps to spare at both corners, for the difference
+# between this estimate and extracted wires. Most misses are scan links
+# from one flop's QN to its neighbour's SI. Hold repair may use the kit's
+# HB delay cells, which the synthesis list bars. One of them does the work
+# of about three BUFx2, and without them the tree stage added 13,900 cells.
+# The setup pass after it mends paths that the delay cells slowed.
+repair_design
+repair_timing -setup -setup_margin 5 -verbose
+set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
+unset_dont_use $delay_cells
+repair_timing -hold -hold_margin 10 -max_buffer_percent 40 -verbose
+set_dont_use $delay_cells
+repair_timing -setup -setup_margin 5 -verbose
+repair_timing -hold -hold_margin 10 -max_buffer_percent 40 -verbose
+connect_supplies
+
+detailed_placement
+check_placement -verbose
+
+# Record
+estimate_parasitics -placement
+report_corners $::env(FLOW_DIR)/reports/cts_timing.txt
+report_checks -path_delay max -group_path_count 20 -format end -scenes ss > $::env(FLOW_DIR)/reports/cts_setup_worst20.txt
+report_checks -path_delay max -fields {slew capacitance fanout} -scenes ss > $::env(FLOW_DIR)/reports/cts_setup_path.txt
+report_checks -path_delay min -group_path_count 20 -format end -scenes ff > $::env(FLOW_DIR)/reports/cts_hold_worst20.txt
+tee -quiet -append -file $::env(FLOW_DIR)/reports/cts_skew.txt {report_clock_skew}
+
+write_stage cts

@@ -1,0 +1,226 @@
+# Scan chains stitched by location
+source [file join [file dirname [info script]] load.tcl]
+read_stage place
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Clock port behind a clock net, through clock gates
+proc clock_root {net} {
+  while {[llength [$net getBTerms]] == 0} {
+    set driver {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![is_clock_gate [$driver getMaster]]} {
+      error "clock net [$net getName] has no clock gate or port behind it"
+    }
+    set net [[$driver findITerm CLK] getNet]
+  }
+  return [[lindex [$net getBTerms] 0] getName]
+}
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Flops of each clock
+set flops [dict create clk {} pclk {}]
+foreach inst [$block getInsts] {
+  if {![is_flop [$inst getMaster]]} continue
+  set root [clock_root [[$inst findITerm CLK] getNet]]
+  if {![dict exists $flops $root]} {
+    error "[$inst getName] is clocked from $root"
+  }
+  dict lappend flops $root $inst
+}
+
+# Flops behind a net, through the output inverter that the scan swap adds
+proc flop_loads {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[is_flop [$inst getMaster]]} {
+      lappend found $inst
+    } elseif {[string match INV* [[$inst getMaster] getName]] || [string match BUF* [[$inst getMaster] getName]]} {
+      lappend found {*}[flop_loads [[$inst findITerm Y] getNet]]
+    }
+  }
+  return $found
+}
+
+# Synchronizer first stages
+# A first stage may feed its second stage and nothing else, so it is never
+# the last flop of a chain and its scan successor is its own second stage.
+# The pair then moves through the ordering as one unit.
+set second_stage [dict create]
+foreach inst [$block getInsts] {
+  if {![regexp {_sync\.stage1\$} [$inst getName]] || ![is_flop [$inst getMaster]]} continue
+  set loads [flop_loads [[$inst findITerm QN] getNet]]
+  if {[llength $loads] != 1} {
+    error "synchronizer stage [$inst getName] feeds [llength $loads] flops"
+  }
+  dict set second_stage [$inst getName] [lindex $loads 0]
+}
+set paired {}
+dict for {first second} $second_stage {
+  lappend paired [$second getName]
+}
+
+# Serpentine order
+# The core is cut into horizontal bands of eight rows. Bands are walked
+# from north to south, west to east in the first, east to west in the next.
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set band [expr {8 * $row_height}]
+set core [$block getCoreArea]
+proc serpentine {flops} {
+  global band core second_stage paired
+  set keyed {}
+  foreach inst $flops {
+    if {[$inst getName] in $paired} continue
+    lassign [centre $inst] x y
+    set band_index [expr {([$core yMax] - $y) / $band}]
+    set along [expr {$band_index % 2 ? -$x : $x}]
+    set unit [list $inst]
+    if {[dict exists $second_stage [$inst getName]]} {
+      lappend unit [dict get $second_stage [$inst getName]]
+    }
+    lappend keyed [list $band_index $along $unit]
+  }
+  set units {}
+  foreach entry [lsort -command compare_position $keyed] {
+    lappend units [lindex $entry 2]
+  }
+  return $units
+}
+proc compare_position {a b} {
+  if {[lindex $a 0] != [lindex $b 0]} {
+    return [expr {[lindex $a 0] - [lindex $b 0]}]
+  }
+  return [expr {[lindex $a 1] < [lindex $b 1] ? -1 : ([lindex $a 1] > [lindex $b 1] ? 1 : 0)}]
+}
+
+# Cut an ordered list of units into chains of balanced length. A unit
+# stays whole, so lengths differ by at most two.
+proc cut_chains {units count} {
+  set total 0
+  foreach unit $units {
+    incr total [llength $unit]
+  }
+  set chains {}
+  set chain {}
+  set done 0
+  set index 0
+  foreach unit $units {
+    set target [expr {($index + 1) * $total / double($count)}]
+    if {[llength $chain] && $index < $count - 1 && $done + [llength $unit] / 2.0 > $target} {
+      lappend chains $chain
+      set chain {}
+      incr index
+    }
+    lappend chain {*}$unit
+    incr done [llength $unit]
+  }
+  lappend chains $chain
+  if {[llength $chains] != $count} {
+    error "cut into [llength $chains] chains, expected $count"
+  }
+  return $chains
+}
+
+set chains [cut_chains [serpentine [dict get $flops clk]] 16]
+lappend chains {*}[cut_chains [serpentine [dict get $flops pclk]] 1]
+
+# Port buffers
+proc port_buffer {name x y} {
+  set buffer [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] $name]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+proc pin_location {bterm} {
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set core [[ord::get_db_block] getCoreArea]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {[$core yMax] - 270}]]
+}
+
+# Stitching
+# Each SI takes the previous flop's QN net. Every stage inverts, because
+# SDFH has only QN.
+set report [open $::env(FLOW_DIR)/reports/scan_chains.txt w]
+set order_file [open $::env(FLOW_DIR)/reports/scan_chain_order.txt w]
+puts $report [format "%-6s %-5s %6s %-9s %s" chain clock length inverted "first flop / last flop"]
+set index 0
+foreach chain $chains {
+  set clock [expr {$index < 16 ? "clk" : "pclk"}]
+
+  set in_port [$block findBTerm "scan_in\[$index\]"]
+  lassign [pin_location $in_port] x y
+  set in_buffer [port_buffer "scan_in_buffer\[$index\]" $x $y]
+  [$in_buffer findITerm A] connect [$in_port getNet]
+  set previous [odb::dbNet_create $block "scan_in_buffered\[$index\]"]
+  [$in_buffer findITerm Y] connect $previous
+
+  set position 0
+  foreach inst $chain {
+    [$inst findITerm SI] connect $previous
+    set output [[$inst findITerm QN] getNet]
+    if {$output eq "NULL"} {
+      set output [odb::dbNet_create $block "[$inst getName]_scan"]
+      [$inst findITerm QN] connect $output
+    }
+    set previous $output
+    puts $order_file "$index $position [$inst getName]"
+    incr position
+  }
+
+  # scan_out is tied low in the RTL
+  set out_port [$block findBTerm "scan_out\[$index\]"]
+  set out_net [$out_port getNet]
+  foreach iterm [$out_net getITerms] {
+    set tie [$iterm getInst]
+    if {[[$tie getMaster] getType] ne "CORE_TIELOW"} {
+      error "scan_out\[$index\] is driven by [$tie getName]"
+    }
+    odb::dbInst_destroy $tie
+  }
+  lassign [pin_location $out_port] x y
+  set out_buffer [port_buffer "scan_out_buffer\[$index\]" $x $y]
+  [$out_buffer findITerm A] connect $previous
+  [$out_buffer findITerm Y] connect $out_net
+
+  set length [llength $chain]
+  puts $report [format "%-6d %-5s %6d %-9s %s" $index $clock $length \
+    [expr {$length % 2 ? "yes" : "no"}] "[[lindex $chain 0] getName] / [[lindex $chain end] getName]"]
+  incr index
+}
+close $report
+close $order_file
+puts [exec cat $::env(FLOW_DIR)/reports/scan_chains.txt]
+
+# Every flop in exactly one chain
+set stitched 0
+foreach chain $chains {
+  incr stitched [llength $chain]
+}
+set total [expr {[llength [dict get $flops clk]] + [llength [dict get $flops pclk]]}]
+if {$stitched != $total} {
+  error "stitched $stitched of $total flops"
+}
+foreach inst [$block getInsts] {
+  if {[is_flop [$inst getMaster]] && [[$inst findITerm SI] getNet] eq "NULL"} {
+    error "[$inst getName] has an open SI"
+  }
+}
+
+connect_supplies
+detailed_placement
+check_placement -verbose
+
+write_stage scan_stitch
