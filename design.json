@@ -19,26 +19,72 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.943, "target_ns": 0.943},
-    {"port": "pclk", "period_ns": 5.0, "target_ns": 5.0}
+    {
+      "port": "clk",
+      "period_ns": 0.943,
+      "target_ns": 0.943
+    },
+    {
+      "port": "pclk",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "presetn", "active": "low", "sync": false}
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "cupola_ssu_tb",
-    "files": ["tb/cupola_ssu_tb.sv"],
-    "inc": ["tb"],
+    "files": [
+      "tb/cupola_ssu_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload +seed=1"]
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=latency +seed=1",
+      "+test=merge_order +seed=1",
+      "+test=line_hazard +seed=1",
+      "+test=tile_errors +seed=1",
+      "+test=credits_acks +seed=1",
+      "+test=slots_full +seed=1",
+      "+test=apb_status +seed=1",
+      "+test=core_reset +seed=1",
+      "+test=apb_reset +seed=1",
+      "+test=reset_both +seed=1"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/ssu_model.py",
-  "macros": ["fakeregfile_128x64", "fakeregfile_64x64"],
+  "macros": [
+    "fakeregfile_128x64",
+    "fakeregfile_64x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_rows_per_kcycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_rows_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -1,0 +1,38 @@
+# Top-level testbench on the RTL (Verilator)
+
+BUILD ?= build
+TB_DIR := $(BUILD)/tb
+VERILATOR ?= verilator
+TB_JOBS := 4
+TB_SEED ?= 1
+TB_PERIOD_NS := 0.943
+# Unoptimised C++ builds in about a minute against ten at -Os, and the runs stay short
+TB_COMPILE := -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0"
+
+TB_RTL := $(sort $(wildcard rtl/*.sv) $(wildcard macros/*.v) $(wildcard macros/cells/*.v))
+TB_SOURCES := tb/cupola_ssu_tb.sv tb/cupola_ssu_tests.svh
+TB_BINARY := $(TB_DIR)/obj/Vcupola_ssu_tb
+TB_TESTS := workload latency merge_order line_hazard tile_errors credits_acks slots_full \
+	apb_status core_reset apb_reset reset_both
+
+.PHONY: bench bench-one bench-build
+
+bench-build: $(TB_BINARY)
+
+$(TB_BINARY): $(TB_RTL) $(TB_SOURCES)
+	mkdir -p $(TB_DIR)
+	$(VERILATOR) --binary --timing -Wno-fatal --quiet-stats -j $(TB_JOBS) $(TB_COMPILE) --top-module cupola_ssu_tb \
+		-Itb -Mdir $(TB_DIR)/obj -o Vcupola_ssu_tb $(TB_RTL) tb/cupola_ssu_tb.sv > $(TB_DIR)/build.log 2>&1 \
+		|| { tail -40 $(TB_DIR)/build.log; exit 1; }
+
+# Each run passes only when its last line is BENCH PASS. Every run is tried before the verdict.
+tb_run = $(TB_BINARY) +test=$(1) +seed=$(TB_SEED) +period_ns=$(TB_PERIOD_NS) > $(TB_DIR)/$(1).log 2>&1; \
+	if grep -v '^- ' $(TB_DIR)/$(1).log | tail -1 | grep -qx 'BENCH PASS' && ! grep -q 'BENCH FAIL' $(TB_DIR)/$(1).log; \
+	then echo "bench $(1): pass"; else echo "bench $(1): FAIL"; grep -m 3 'BENCH FAIL\|%Error' $(TB_DIR)/$(1).log; false; fi
+
+bench: $(TB_BINARY)
+	@failed=0; for test in $(TB_TESTS); do $(call tb_run,$$test) || failed=1; done; exit $$failed
+
+bench-one: $(TB_BINARY)
+	@test -n "$(TEST)" || { echo "bench-one needs TEST=name"; exit 1; }
+	@$(call tb_run,$(TEST))
