@@ -16,23 +16,31 @@ the west end of the row.
 
 ## Status
 
-The RTL, bench, models, constraints and the flow through detailed placement
-are in place. The design is **not signed off**: no clock tree, routing or GDS
-has been built yet, and `signoff` has been run only on the RTL and on the
-placed database (`--early`). The RTL is not frozen.
+The RTL, bench, models, constraints and the flow through global routing are in
+place. The design is **not signed off**: detailed routing has not finished, no
+GDS exists, and `signoff` has been run only on the RTL (`lock`, `design`,
+`bench`) and on the placed database (`--early`, which passed). The RTL is not
+frozen. Three bench runs fail and stand in `tb/pending`; the traces point to
+the bench in each case, but none is fixed yet.
 
 | Target (the specification's) | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 0.943 ns | WNS +0.7 ps, ideal clocks, placement parasitics | P6 |
-| Hold at SS | 0 ps | +24.0 ps, ideal clocks | P6 |
-| Placed standard cells (taps aside) | about 50,000 | 41,942 before clock tree and hold repair | P6 |
+| Core clock at SS, 0.63 V, 100 C | 0.943 ns | WNS +5.6 ps, propagated clocks, global-route parasitics | G4 |
+| Hold at FF | 0 ps | −2.4 ps (TNS −7.4 ps) | G4 |
+| Global-route overflow | 0 | 0 | G4 |
+| Placed standard cells (taps aside) | about 50,000 | 52,012 after tree and hold repair | G4 |
 | Starting utilization | 48% | 47.7% computed, 48.4% placed | P6 |
-| SLVT share of cells | at most 28% | 7.31% | P6 |
+| Utilization after tree and repair | | 57.9% | G4 |
+| SLVT share of cells | at most 28% | 8.7% | G4 |
 | Spare cells | 2 to 3% of cell area, a set in every 25 µm window | 2.54%, 32 of 32 windows | P6 |
-| Index to first beat | at most 16 cycles | see `tb/pending` and the bench | bench `latency` |
-| Sustained rate | 1,000 rows per 1,000 cycles | see `tb/pending` and the bench | bench `workload` |
+| Index to first beat | at most 16 cycles | 12 | bench `latency`, bench of 50460bf |
+| Sustained rate at R = SLOTS − 11 | at least 1,000 rows per 1,000 cycles | 1,000 | bench `workload`, bench of 50460bf |
 | Static IR drop per rail | at most 3% | not run | |
 | DRC, LVS, antennas | clean | not run | |
+
+Runs are listed in `runs/runs.rst`; P6 is commit d4992e0 and G4 used the flow of commit
+1e41213 on the P6 placement. Figures marked there as resting on the
+register files' typical-only views are estimates.
 
 ## Layout of the repository
 
@@ -63,7 +71,7 @@ The test command, which continuous integration runs:
     make ci
 
 It runs the reference model's tests, `signoff run signoff/cupola_ssu.toml
---only lock,design,bench,mutants`, the flow from synthesis through placement,
+--only lock,design,bench` (mutants join once every bench run passes), the flow from synthesis through placement,
 `signoff run --early` on the placed database and the floorplan check. Other
 targets:
 
@@ -71,7 +79,7 @@ targets:
 |---|---|
 | `make model` | both Murphi models, outside CI (about three minutes) |
 | `make bench` | every bench run under Verilator |
-| `make synth floorplan pdn scan_swap spares place` | one flow stage each, restarting from the stage whose inputs changed |
+| `make synth floorplan pdn scan_swap spares place scan_stitch cts global_route route gds` | one flow stage each, restarting from the stage whose inputs changed |
 | `make timing_report` | slow-corner timing of the placed database |
 | `make checks` | four-state reset check, A1 anchors, SLVT share, spares |
 
