@@ -20,8 +20,7 @@ The RTL, bench, models, constraints and the flow through global routing are in
 place. The design is **not signed off**: detailed routing has not finished, no
 GDS exists, and `signoff` has been run only on the RTL (`lock`, `design`,
 `bench`) and on the placed database (`--early`, which passed). The RTL is not
-frozen. Three bench runs fail and stand in `tb/pending`; the traces point to
-the bench in each case, but none is fixed yet.
+frozen. All eleven bench runs pass on the RTL (bench of 0947913).
 
 | Target (the specification's) | Limit | Measured | Run |
 |---|---|---|---|
@@ -33,8 +32,8 @@ the bench in each case, but none is fixed yet.
 | Utilization after tree and repair | | 57.9% | G4 |
 | SLVT share of cells | at most 28% | 8.7% | G4 |
 | Spare cells | 2 to 3% of cell area, a set in every 25 µm window | 2.54%, 32 of 32 windows | P6 |
-| Index to first beat | at most 16 cycles | 12 | bench `latency`, bench of 50460bf |
-| Sustained rate at R = SLOTS − 11 | at least 1,000 rows per 1,000 cycles | 1,000 | bench `workload`, bench of 50460bf |
+| Index to first beat | at most 16 cycles | 12 | bench `latency`, bench of 0947913 |
+| Sustained rate at R = SLOTS − 11 | at least 1,000 rows per 1,000 cycles | 1,000 | bench `workload`, bench of 0947913 |
 | Static IR drop per rail | at most 3% | not run | |
 | DRC, LVS, antennas | clean | not run | |
 
