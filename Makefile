@@ -14,9 +14,9 @@ ci: model-test signoff-ci place-global early floorplan-check
 lock:
 	$(SIGNOFF) lock
 
-# Bench and design rules on the RTL; mutants join once every bench run passes
+# Bench, design rules and mutants on the RTL
 signoff-ci:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants
 
 # Constraints and taps on the globally placed database
 early: $(FLOW_DIR)/place.odb

@@ -20,7 +20,9 @@ The RTL, bench, models, constraints and the flow through global routing are in
 place. The design is **not signed off**: detailed routing has not finished, no
 GDS exists, and `signoff` has been run only on the RTL (`lock`, `design`,
 `bench`) and on the placed database (`--early`, which passed). The RTL is not
-frozen. All eleven bench runs pass on the RTL (bench of 0947913).
+frozen. All eleven bench runs pass on the RTL, and the mutant check passes
+(2 survivors of 30 over all modules, 1 of 20 in control logic, to be answered
+with better tests).
 
 | Target (the specification's) | Limit | Measured | Run |
 |---|---|---|---|
@@ -70,7 +72,7 @@ The test command, which continuous integration runs:
     make ci
 
 It runs the reference model's tests, `signoff run signoff/cupola_ssu.toml
---only lock,design,bench` (mutants join once every bench run passes), the flow from synthesis through placement,
+--only lock,design,bench,mutants`, the flow from synthesis through placement,
 `signoff run --early` on the placed database and the floorplan check. Other
 targets:
 
