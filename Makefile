@@ -6,7 +6,7 @@ CONFIG = signoff/cupola_ssu.toml
 
 include $(sort $(wildcard mk/*.mk))
 
-.PHONY: ci lock signoff-ci early
+.PHONY: ci lock signoff-ci early signoff
 
 # Continuous integration, about 20 minutes
 ci: model-test signoff-ci place-global early floorplan-check
@@ -21,3 +21,21 @@ signoff-ci:
 # Constraints and taps on the globally placed database
 early: $(FLOW_DIR)/place.odb
 	$(SIGNOFF) run $(CONFIG) --early $(FLOW_DIR)/place.odb
+
+# Full sign-off, hours
+# Rebuilds the flow to GDS where its inputs changed, runs every check of the
+# sign-off command, then the project's own checks on the final database. An
+# own check that fails is open when its name stands as a key in
+# signoff/pending, and fails the target otherwise.
+OWN_CHECKS = floorplan-check utilization xcheck-rtl xcheck-netlist scan-shift a1-readiness slvt spares-check
+own_check_env = A1_PLACED_DB=$(FLOW_DIR)/final.odb SLVT_DB=$(FLOW_DIR)/final.odb SPARES_DB=$(FLOW_DIR)/final.odb
+
+signoff: gds
+	@status=0; \
+	$(SIGNOFF) run $(CONFIG) || status=1; \
+	for check in $(OWN_CHECKS); do \
+	  if $(MAKE) --no-print-directory $$check $(own_check_env); then echo "own check $$check: pass"; \
+	  elif grep -q "^$$check[[:space:]]" signoff/pending 2>/dev/null; then echo "own check $$check: open"; \
+	  else echo "own check $$check: FAIL"; status=1; fi; \
+	done; \
+	exit $$status

@@ -541,7 +541,9 @@ at the ports.
      - It holds every slot at most once, so it cannot overflow. A write is
        picked no earlier than the cycle after it becomes ready.
    * - East credits at 0
-     - No beat is sent until a credit returns.
+     - No beat is sent until a credit returns. Up to two writes may already
+       be taken from the ready queue and count as sent, so a row on one of
+       their lines gets a new write that waits.
    * - East credits at 32 and ``st_credit`` asserted
      - The credit is dropped and ``credit_overflow`` is set (section Credits).
    * - Acknowledges out of order

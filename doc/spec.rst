@@ -278,6 +278,17 @@ waiting slots always ends in a slot that does not wait, which is in the queue
 or already sent, so the tracker cannot deadlock while credits and
 acknowledges return.
 
+Drain
+-----
+
+The drain pops a slot from the ready queue whenever its pick register, or the
+one register behind it, is free, and the tracker marks the slot sent in that
+cycle. The pop does not wait for east credits, so up to two writes can count
+as sent while the credit count is 0. A row on one of their lines then gets a
+new write that waits, exactly as for a write already on the port. Each beat
+takes its credit in the cycle its staging read is issued, half 0 first, and
+leaves the east output register four cycles later.
+
 Models
 ------
 
@@ -308,6 +319,11 @@ complete a tile, because the last row of a tile can only be done by the write
 that carries it, so at most one tile completes in a cycle. The bytes are
 still summed, tracked bytes (beats × popcount of the mask per write) against
 acknowledged bytes, and a difference sets ``byte_mismatch`` at completion.
+
+The return follows the completing acknowledge by a fixed delay. With
+``ak_valid`` sampled at clock edge n, the counts are updated at edge n + 2,
+the buffer enters the return queue at edge n + 3 and ``rc_valid`` is high for
+the cycle after edge n + 4, unless an earlier completion is still waiting.
 
 The per-buffer tile table (mask and rows) is written when the descriptor is
 accepted. The block owns the buffer from that moment until it returns it, so
@@ -409,14 +425,32 @@ We gate the slot payload fields (line, rows, tile, wait_id), the 512-bit data
 stages and the descriptor entries. Valid and control bits stay on ungated
 flops.
 
+Clock tree
+----------
+
+One ``clk`` tree starts at the middle of the north edge, and one ``pclk`` tree
+at its pin in the east half of that edge. The register files' clock pins are taken off ``clk`` before
+the trees are built and hung afterwards on ungated leaves of the register
+tree, each near its macro. Left to itself the builder gives the macros a tree
+of their own, clocked well ahead of the registers that feed them, and hold
+repair at their inputs then needs thousands of buffers. Hold repair after the
+tree and after global routing may use the kit's HB delay cells, which the
+platform otherwise keeps out of mapping. They need about a third as many
+cells as buffers for the same repair.
+
 DFT
 ===
 
 The design is full scan. After synthesis a script swaps every flop for
 ``SDFH`` and, after placement, stitches 16 chains on ``clk`` and one on
-``pclk`` by location, with ``scan_in[k]`` and ``scan_out[k]`` as chain k. At
-about 7,900 flops a ``clk`` chain holds roughly 500 flops. No chain ends on
-the first stage of a synchronizer. Shift runs at 100 MHz in ``shift`` mode,
+``pclk`` by location, with ``scan_in[k]`` and ``scan_out[k]`` as chain k.
+The chains follow a serpentine through bands of eight rows and are balanced
+to within two flops. In the trial netlist the 16 ``clk`` chains hold 566
+flops each and the ``pclk`` chain 194, spare flops included. Every stage
+inverts, since ``SDFH`` has only QN, and every chain has an even length, so
+``scan_out[k]`` carries ``scan_in[k]`` uninverted. No chain ends on the first
+stage of a synchronizer, which always shifts straight into its own second
+stage. Shift runs at 100 MHz in ``shift`` mode,
 where every clock gate is held open by its test enable. The macros are not
 scanned. A scan shift simulation through every chain checks the stitching.
 
@@ -519,7 +553,10 @@ Pins
        scan in the east half
      - 120
 
-Every signal pin is on M4 or M6, north pins included. On an 88 µm edge the
+Every signal pin is on M4 or M6, north pins included. A north pin is an M4
+rectangle 84 nm wide and 192 nm deep, centred on an M5 track, so that a V4
+from that track lands inside it. Pins that straddled two M5 tracks were left
+open by the router. On an 88 µm edge the
 west pins take about one M4 track in four and one M6 track in three when split
 evenly between the layers. Signals route on M2 to M7.
 

@@ -18,7 +18,7 @@ openroad_check = mkdir -p $(CHECK_DIR) && \
 	$(3) $(OPENROAD) -no_init -exit scripts/$(1).tcl > $(CHECK_DIR)/$(2).log 2>&1; \
 	status=$$?; grep -v '^\[INFO\|^OpenROAD\|^Features\|license' $(CHECK_DIR)/$(2).log; exit $$status
 
-.PHONY: checks xcheck-rtl xcheck-netlist a1-readiness slvt spares-check
+.PHONY: checks xcheck-rtl xcheck-netlist a1-readiness slvt spares-check utilization
 
 checks: xcheck-rtl a1-readiness slvt spares-check
 
@@ -41,5 +41,10 @@ slvt:
 # Named apart from the flow's spares stage
 spares-check:
 	@$(call openroad_check,check_spares,spares,CHECK_DB=$(SPARES_DB))
+
+# Starting and final utilization
+utilization:
+	@$(call openroad_check,report_utilization,utilization_start,CHECK_DB=$(FLOW_DIR)/place.odb CHECK_LABEL=starting)
+	@$(call openroad_check,report_utilization,utilization_final,CHECK_DB=$(FLOW_DIR)/final.odb CHECK_LABEL=final)
 
 .DEFAULT_GOAL := $(checks_default_goal)

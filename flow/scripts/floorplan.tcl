@@ -176,12 +176,18 @@ proc bus_ports {base} {
 
 # Pins along one edge, evenly spread between start and end. On the west and
 # east edges M4 and M6 take turns, so neighbours on one layer stand two slots
-# apart. North pins are short M4 stubs on the track along the edge, reached
-# from M5 above.
+# apart.
+#
+# North pins are M4 rectangles 192 nm deep, reached by a V4 from M5. Each is
+# centred on an M5 track, because a pin that straddles two tracks holds the
+# V4's M4 enclosure on neither, and the router then left four of them open
+# (DRT-0206). The depth gives the V4 room below the die edge.
 proc place_edge {names side start end} {
-  set die [[ord::get_db_block] getDieArea]
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set dbu [$block getDbUnitsPerMicron]
   set top [expr {[$die yMax] / double($dbu)}]
+  lassign [[$block findTrackGrid [[ord::get_db_tech] findLayer M5]] getGridPatternX 0] m5_origin m5_count m5_step
   set count [llength $names]
   set step [expr {$count > 1 ? ($end - $start) / double($count - 1) : 0.0}]
   set index 0
@@ -197,8 +203,10 @@ proc place_edge {names side start end} {
         place_pin -pin_name $name -layer $layer -location [list $right $along] -force_to_die_boundary -placed_status
       }
       north {
-        place_pin -pin_name $name -layer M4 -location [list $along [expr {$top - 0.012}]] \
-          -pin_size {0.084 0.024} -placed_status
+        set track [expr {round(($along * $dbu - $m5_origin) / double($m5_step))}]
+        set x [expr {($m5_origin + $track * $m5_step) / double($dbu)}]
+        place_pin -pin_name $name -layer M4 -location [list $x [expr {$top - 0.096}]] \
+          -pin_size {0.084 0.192} -placed_status
       }
     }
     incr index
