@@ -18,9 +18,9 @@ openroad_check = mkdir -p $(CHECK_DIR) && \
 	$(3) $(OPENROAD) -no_init -exit scripts/$(1).tcl > $(CHECK_DIR)/$(2).log 2>&1; \
 	status=$$?; grep -v '^\[INFO\|^OpenROAD\|^Features\|license' $(CHECK_DIR)/$(2).log; exit $$status
 
-.PHONY: checks xcheck-rtl xcheck-netlist a1-readiness slvt spares-check utilization
+.PHONY: checks xcheck-rtl xcheck-netlist a1-readiness a1-slack slvt spares-check utilization
 
-checks: xcheck-rtl a1-readiness slvt spares-check
+checks: xcheck-rtl a1-readiness slvt spares-check scan-shift
 
 # Four-state reset check
 xcheck-rtl:
@@ -35,6 +35,11 @@ a1-readiness:
 	@$(call openroad_check,check_a1_readiness,a1_readiness_synth,CHECK_DB=$(A1_SYNTH_DB) CHECK_SPARES=0)
 	@$(call openroad_check,check_a1_readiness,a1_readiness_placed,CHECK_DB=$(A1_PLACED_DB) CHECK_SPARES=1)
 
+# Setup slack for the A1 spare gates, on the routed database
+A1_SLACK_DB ?= $(FLOW_DIR)/final.odb
+a1-slack:
+	@$(call openroad_check,check_a1_slack,a1_slack,$(stage_env) CHECK_DB=$(A1_SLACK_DB))
+
 slvt:
 	@$(call openroad_check,check_slvt,slvt,CHECK_DB=$(SLVT_DB))
 
@@ -46,5 +51,13 @@ spares-check:
 utilization:
 	@$(call openroad_check,report_utilization,utilization_start,CHECK_DB=$(FLOW_DIR)/place.odb CHECK_LABEL=starting)
 	@$(call openroad_check,report_utilization,utilization_final,CHECK_DB=$(FLOW_DIR)/final.odb CHECK_LABEL=final)
+
+# Scan shift through every chain, lengths from the flow's chain report
+SCAN_NETLIST ?= $(FLOW_DIR)/final.v
+SCAN_REPORT ?= $(FLOW_DIR)/reports/scan_chains.txt
+
+.PHONY: scan-shift
+scan-shift:
+	scripts/scan_shift --report $(SCAN_REPORT) --work build/scan $(SCAN_NETLIST)
 
 .DEFAULT_GOAL := $(checks_default_goal)
