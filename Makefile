@@ -16,7 +16,7 @@ lock:
 
 # Bench, design rules and mutants on the RTL
 signoff-ci:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants,coverage
 
 # Constraints and taps on the globally placed database
 early: $(FLOW_DIR)/place.odb

@@ -54,6 +54,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload +seed=1",
+      "+test=past_bound +seed=1",
       "+test=latency +seed=1",
       "+test=merge_order +seed=1",
       "+test=line_hazard +seed=1",
@@ -61,9 +62,9 @@
       "+test=credits_acks +seed=1",
       "+test=slots_full +seed=1",
       "+test=apb_status +seed=1",
-      "+test=core_reset +seed=1",
-      "+test=apb_reset +seed=1",
-      "+test=reset_both +seed=1"
+      "+test=core_reset +seed=1 +verilator+rand+reset+2",
+      "+test=apb_reset +seed=1 +verilator+rand+reset+2",
+      "+test=reset_both +seed=1 +verilator+rand+reset+2"
     ]
   },
   "spec": "doc/spec.rst",

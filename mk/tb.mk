@@ -12,8 +12,10 @@ TB_COMPILE := -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0"
 TB_RTL := $(sort $(wildcard rtl/*.sv) $(wildcard macros/*.v) $(wildcard macros/cells/*.v))
 TB_SOURCES := tb/cupola_ssu_tb.sv tb/cupola_ssu_tests.svh
 TB_BINARY := $(TB_DIR)/obj/Vcupola_ssu_tb
-TB_TESTS := workload latency merge_order line_hazard tile_errors credits_acks slots_full \
+TB_TESTS := workload past_bound latency merge_order line_hazard tile_errors credits_acks slots_full \
 	apb_status core_reset apb_reset reset_both
+# The reset runs start from random register and memory contents.
+TB_RANDOM_START := core_reset apb_reset reset_both
 
 .PHONY: bench bench-one bench-build
 
@@ -26,7 +28,8 @@ $(TB_BINARY): $(TB_RTL) $(TB_SOURCES)
 		|| { tail -40 $(TB_DIR)/build.log; exit 1; }
 
 # Each run passes only when its last line is BENCH PASS. Every run is tried before the verdict.
-tb_run = $(TB_BINARY) +test=$(1) +seed=$(TB_SEED) +period_ns=$(TB_PERIOD_NS) > $(TB_DIR)/$(1).log 2>&1; \
+tb_run = $(TB_BINARY) +verilator+seed+$(TB_SEED) +test=$(1) +seed=$(TB_SEED) \
+	$(if $(filter $(1),$(TB_RANDOM_START)),+verilator+rand+reset+2) +period_ns=$(TB_PERIOD_NS) > $(TB_DIR)/$(1).log 2>&1; \
 	if grep -v '^- ' $(TB_DIR)/$(1).log | tail -1 | grep -qx 'BENCH PASS' && ! grep -q 'BENCH FAIL' $(TB_DIR)/$(1).log; \
 	then echo "bench $(1): pass"; else echo "bench $(1): FAIL"; grep -m 3 'BENCH FAIL\|%Error' $(TB_DIR)/$(1).log; false; fi
 

@@ -72,7 +72,7 @@ The test command, which continuous integration runs:
     make ci
 
 It runs the reference model's tests, `signoff run signoff/cupola_ssu.toml
---only lock,design,bench,mutants`, the flow from synthesis through placement,
+--only lock,design,bench,mutants,coverage`, the flow from synthesis through placement,
 `signoff run --early` on the placed database and the floorplan check. Other
 targets:
 
