@@ -177,8 +177,8 @@ caught by ``latency``, ``merge_order`` and ``apb_status``.
 
 The original bench already reached every line and branch point of the RTL
 in a local Verilator line-coverage run, so coverage needed no new stimulus
-and no exclusion. The pending row for coverage was removed and
-``tb/pending`` is empty.
+and no exclusion. The pending row for coverage was removed, and the
+bench keeps no list of its own, since sign-off reads one (``signoff/pending``).
 
 Open
 ====

@@ -49,7 +49,7 @@ register files' typical-only views are estimates.
 |---|---|
 | `rtl/` | SystemVerilog, one module per file, top `cupola_ssu` |
 | `macros/` | behavioural models of the register-file macros and of the two kit cells used in RTL |
-| `tb/` | self-checking top-level testbench and its list of known misses (`tb/pending`) |
+| `tb/` | self-checking top-level testbench and its runs |
 | `model/` | Python reference model and the Murphi models of the messages and of the tracker pipeline |
 | `doc/` | specification, interface, design review, models |
 | `constraints/` | one SDC per mode (`func`, `shift`) |
