@@ -67,7 +67,8 @@ detailed_route \
   -verbose 1
 
 # Fill and supplies
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Rows of every threshold voltage need their own fillers (DPL-0050).
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 connect_supplies
 check_placement -verbose
 

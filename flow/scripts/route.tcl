@@ -13,9 +13,13 @@ detailed_route \
   -drc_report_iter_step 5 \
   -verbose 1
 
+# Routed database before fill, so a failure after routing loses nothing
+write_db $::env(FLOW_DIR)/route_unfilled.odb
+
 # Fill
 # Plain fillers only. Decaps placed after routing can break spacing to wires.
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Rows of every threshold voltage need their own fillers (DPL-0050).
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 connect_supplies
 check_placement -verbose
 
