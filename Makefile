@@ -28,7 +28,7 @@ early: $(FLOW_DIR)/place.odb
 # own check that fails is open when its name stands as a key in
 # signoff/pending, and fails the target otherwise.
 OWN_CHECKS = floorplan-check utilization xcheck-rtl xcheck-netlist scan-shift a1-readiness a1-slack slvt spares-check
-own_check_env = A1_PLACED_DB=$(FLOW_DIR)/final.odb SLVT_DB=$(FLOW_DIR)/final.odb SPARES_DB=$(FLOW_DIR)/final.odb
+own_check_env = XCHECK_NETLIST=$(FLOW_DIR)/final.v A1_PLACED_DB=$(FLOW_DIR)/final.odb SLVT_DB=$(FLOW_DIR)/final.odb SPARES_DB=$(FLOW_DIR)/final.odb
 
 signoff: gds
 	@status=0; \

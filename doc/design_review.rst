@@ -82,8 +82,8 @@ the run records, not here.
      - The round trip in the rate target is the slot lifetime. The workload
        acknowledges at R = SLOTS − 11, and each added drain stage costs one
        cycle of R.
-     - ``+test=workload`` (rows_per_kcycle), a workload run one cycle past
-       the bound, recorded
+     - ``+test=workload`` (rows_per_kcycle), ``+test=past_bound`` (R one
+       and two cycles past the bound, recorded without a goal)
    * - DR-7
      - The outline was sized before scan and spares
      - A core of 166 × 83 µm held 5,422 µm² of logic at 48%. Scan (+576 µm²),
@@ -103,7 +103,8 @@ the run records, not here.
      - serious
      - M5 straps over the full macro height with a V4 on every bar, M6 straps
        across the macro row every 5 to 10 µm.
-     - sign-off ``ir`` at 3%, drop map of the macro row in the run records
+     - sign-off ``ir`` at 3%, drop map of the macro row
+       (``runs/ir_macro_row.png``, ``make ir-map``)
    * - DR-9
      - A STATUS read straight after a clear returns the old flags
      - The clear completes at P0 and the next read samples the two-flop copy
@@ -137,7 +138,8 @@ the run records, not here.
        cycle, although the row is then held behind an in-flight write.
      - minor
      - The held event is every T2 allocation that waits.
-     - pipeline model, ``+test=line_hazard`` (HELD with merging off)
+     - pipeline model, ``+test=line_hazard`` (HELD read back exactly after
+       two crowded tiles with merging off and acknowledges held)
    * - R2-3
      - The size rule could choose 64 slots
      - With SLOTS = 64 the workload acknowledges at R = 53, but the four tile

@@ -182,6 +182,54 @@ the trend.
      - 52,012
      - 8,145
      - 57.9%
+   * - R1
+     - G4 with the flow of 1e41213
+     - 59
+     - route from G4, stopped on DRT-0206 (four north pins)
+     - +5.6 (G4)
+     - 0 (G4)
+     - −2.4 (G4)
+     - 0
+     - 17,561 after iteration 0
+     - 52,012
+     - 8,145
+     - 57.9%
+   * - R2
+     - G4, north pins redrawn in the route stage
+     - 59
+     - route from G4, stopped in iteration 1 for memory
+     - +5.6 (G4)
+     - 0 (G4)
+     - −2.4 (G4)
+     - 0
+     - about 9,300 at 90% of iteration 1
+     - 52,012
+     - 8,145
+     - 57.9%
+   * - F1
+     - 3397f6c
+     - 59
+     - global_route, whole flow from the floorplan
+     - +6.4
+     - 0
+     - −13.9 (TNS −20.5)
+     - 0
+     - not run
+     - 50,568
+     - 8,007
+     - 57.0%
+   * - F1
+     - 3397f6c
+     - 59
+     - route, 13 iterations to 0 markers; fill stopped on DPL-0050 and the database was lost
+     - not read
+     - not read
+     - not read
+     - 0
+     - 0
+     - 50,568
+     - 8,007
+     - 57.0%
 
 Records: ``first_synthesis.rst`` (P4 and S59, the slot count and the
 outline), ``spare_windows.rst`` (P4 and P5, spares in every window) and

@@ -7,10 +7,13 @@ read_constraints_propagated
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 # Detailed routing
+# The router stops after five passes. In the first full route the last 413
+# markers, all in the tracker cluster, took eight more passes and two and a
+# half hours on one thread. The ECO stage's router goes on with them.
 file mkdir $::env(FLOW_DIR)/reports
 detailed_route \
   -output_drc $::env(FLOW_DIR)/reports/route_drc.rpt \
-  -drc_report_iter_step 5 \
+  -droute_end_iter 5 \
   -verbose 1
 
 # Routed database before fill, so a failure after routing loses nothing
