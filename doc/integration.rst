@@ -21,8 +21,8 @@ Views
 ``VIEWS_DIR``) from the routed database ``build/flow/final.odb`` (``FLOW_DIR``).
 It never starts a flow run, and it stops with a message when the database is
 missing. Each view also has a target of its own. Every tool session runs on
-four threads and leaves its log in ``build/views/logs``, with run times in
-``times.txt``.
+``VIEWS_THREADS`` threads (four by default) and leaves its log in
+``build/views/logs``, with run times in ``times.txt``.
 
 .. list-table::
    :header-rows: 1
@@ -33,23 +33,25 @@ four threads and leaves its log in ``build/views/logs``, with run times in
      - Contents
    * - ``cupola_ssu.lef``
      - ``views_lef``
-     - abstract with the outline, the signal pins and the supply pins
+     - abstract with the outline, the signal pins on M4 and M6, the supply
+       pins on M8 and obstructions over the outline
    * - ``cupola_ssu_ss.lib``, ``cupola_ssu_ff.lib``
      - ``views_liberty``
      - timing model in mode ``func`` at SS (0.63 V, 100 °C) and FF
+       (0.77 V, 0 °C)
    * - ``cupola_ssu_ss.spef``, ``cupola_ssu_ff.spef``
      - ``views_spef``
      - extracted parasitics of the routed block
    * - ``cupola_ssu.v``, ``cupola_ssu_pg.v``
      - ``views_netlist``
-     - routed netlist without taps and fillers, and with every cell and its
-       supplies (for LVS)
+     - routed netlist without taps, fillers and decaps and without supplies,
+       and with every cell and its supplies (for LVS)
    * - ``cupola_ssu_func.sdc``, ``cupola_ssu_shift.sdc``
      - ``views_sdc``
      - the block's constraints for each mode
    * - ``cupola_ssu.gds``
      - ``views_gds``
-     - layout, streamed by the flow's ``gds`` target
+     - layout, a copy of ``final.gds`` from the flow's ``gds`` target
 
 The abstract blocks every layer from M1 to M8 over the whole block, because
 the block uses all of them (M2 to M7 for its signals, M8 for its supply
@@ -57,6 +59,10 @@ straps). An exact copy of its wiring would be large and leave no room that
 the parent could use. A parent wire on M8 would also couple onto our M7
 signals, which the block's own parasitics don't include. So the parent
 routes nothing over the block below M9, and M9 stays free for its supply.
+
+The GDS target runs the flow's own ``gds`` target with the ``eco`` stage
+taken as up to date. It stops when ``eco.odb`` or ``final.def`` is missing
+rather than run that stage, and it writes ``final.gds`` into ``FLOW_DIR``.
 
 Each Liberty view is written in an OpenROAD session of its own, with only
 that corner's cell libraries loaded, from the routed database with its
@@ -66,9 +72,45 @@ session reads a copy of ``constraints/func.sdc`` without its
 ``set_driving_cell``, generated in ``build/views/work``, because the timing
 model would otherwise add the clock port's driver to every arc. So a view's
 setup and hold arcs, and the clock latency inside every arc, assume an ideal
-transition at the block's input and clock pins. The arcs carry no OCV
-derate, because ``write_timing_model`` leaves the session's derates out. The
-parent's own derates apply to the view as to any cell.
+transition at the block's input and clock pins. On the globally routed
+database the BUFx2 driver added 50 to 60 ps to the ``clk`` insertion delay
+and to every clock-to-output arc at SS. The arcs carry no OCV derate, because
+``write_timing_model`` leaves the session's derates out (the SS model came
+out byte for byte the same with and without them). The parent's own derates
+apply to the view as to any cell. The register files' extra 10% is missing
+as well, so an arc whose path passes through a register file is that much
+optimistic.
+
+The session extracts the routed wiring and stops if there is nothing to
+extract, as on a database that is not detail-routed. It also stops when a
+driver with at least one load has no parasitics after the SPEF is read.
+Drivers without a load are left out of that check (the spare gates' outputs,
+the clock tree's dummy loads and the unused input ports, 1,663 on the
+globally routed database).
+
+A view holds every port of the block:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Pins
+     - Arcs
+   * - ``clk``, ``pclk``
+     - clock pins, with ``min_clock_tree_path`` and ``max_clock_tree_path``
+   * - inputs
+     - scalar ``setup_rising`` and ``hold_rising`` against their clock
+       (``rst_n`` and ``presetn`` have setup only)
+   * - outputs
+     - ``rising_edge`` delay and transition, in tables over the output load
+   * - ``scan_en``
+     - none, held at 0 by case analysis
+   * - ``apb_pwdata[31:3]``, ``td_base[5:0]``, ``td_pitch[5:0]``
+     - none, unread
+   * - ``st_addr[5:0]``
+     - none, constant 0
+   * - ``VDD``, ``VSS``
+     - none, written as plain input pins rather than ``pg_pin``
 
 The platform's extraction rules hold a single process corner, so the SS and
 FF parasitics are the same and the two SPEF files differ only in name. The
@@ -84,8 +126,7 @@ Outline and pins
 
 The figures in this section come from the floorplan stage
 (``build/flow/floorplan.odb``). The outline is computed from the netlist
-and is fixed at RTL freeze, which has not been reached, so it can still
-change.
+and was fixed with the RTL freeze (record RTL freeze).
 
 .. list-table::
    :header-rows: 1
@@ -219,8 +260,9 @@ specification, section DFT.
 
 The Liberty views are of mode ``func`` only. In them ``scan_en`` has no arc,
 because it is held constant, while ``scan_in`` and ``scan_out`` keep the arcs
-of the first and last flop of each chain. A view of mode ``shift`` is not
-written.
+of the first and last flop of each chain. The view does not carry the false
+path to ``scan_out`` in ``func``, so the parent must declare it. A view of
+mode ``shift`` is not written.
 
 Register files
 ==============
@@ -231,6 +273,28 @@ uses them at both corners with a 10% derate, so every timing and power
 figure that rests on them is an estimate. The kit has no layout for them,
 so they are empty cells in ``cupola_ssu.gds`` and black boxes to DRC and
 LVS. The chip's GDS merge must allow these empty cells.
+
+Trial run of the targets
+========================
+
+The targets have been run once, on a stand-in for the routed database, to
+test the mechanics. A copy of the globally routed database served as
+``final.odb`` and ``eco.odb``, with ``final.def`` written from it. The
+abstract, both netlists, the SDC copies and the GDS were written. We checked
+the outline, pins, supply pins and obstructions of the abstract, the cell
+count and supplies of both netlists, and the top cell and size of the GDS.
+Both timing sessions stopped, as they must, because the stand-in has no
+signal wires to extract.
+
+The timing script was then run outside make, with a SPEF of global-route
+estimates in place of the extraction. It wrote both Liberty files. Every
+delay and transition entry of the FF file was below its SS twin (at most 0.62
+of it for clock-to-output), so the fast view carries no slow delays. A copy
+of that SPEF with every 50th net removed stopped the script at the
+annotation check. None of these files is a hand-off view, and figures from
+them appear in these notes only where they describe the method. Extraction
+of detailed wiring, the annotation check on extracted parasitics and a GDS
+with signal wiring have not been run. They wait for the routed database.
 
 Sign-off status
 ===============

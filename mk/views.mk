@@ -84,11 +84,12 @@ $(VIEWS_DIR)/cupola_ssu_%.sdc: constraints/%.sdc | views_input
 # The flow's gds target runs with the final stage's stamp taken as up to
 # date, so that it streams the DEF again when that stage is newer and never
 # reruns a stage. Without the final stage's database make would still build
-# it, hence the check.
+# it, hence the check. The copy is unconditional, since cp -u would keep a
+# newer GDS from another FLOW_DIR.
 $(VIEWS_DIR)/cupola_ssu.gds: views_input
 	@test -f $(FLOW_DIR)/$(views_final_stage).odb -a -f $(FLOW_DIR)/final.def \
 		|| { echo "views: $(FLOW_DIR)/$(views_final_stage).odb or final.def is missing; 'make $(views_final_stage)' writes them"; exit 1; }
 	@$(MAKE) --no-print-directory -o $(FLOW_DIR)/$(views_final_stage).stamp FLOW_DIR=$(FLOW_DIR) gds
-	cp -pu $(FLOW_DIR)/final.gds $@
+	cp -p $(FLOW_DIR)/final.gds $@
 
 .DEFAULT_GOAL := $(views_default_goal)
