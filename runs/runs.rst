@@ -230,9 +230,35 @@ the trend.
      - 50,568
      - 8,007
      - 57.0%
+   * - T1
+     - F1 tree database, own copy of the flow
+     - 59
+     - global_route with the tracker patch reduced further; stopped unconverged after 77 congestion iterations
+     - not read
+     - not read
+     - not read
+     - not cleared
+     - not run
+     - 50,568 (cts)
+     - not read
+     - not read
+   * - D50
+     - dcbfd71 with placement density 0.5
+     - 59
+     - global_route, from the spares database
+     - +5.9
+     - 0
+     - −11.6 (TNS −11.6)
+     - 0
+     - not run
+     - 49,972
+     - 7,952
+     - 56.6%
 
 Records: ``first_synthesis.rst`` (P4 and S59, the slot count and the
-outline), ``spare_windows.rst`` (P4 and P5, spares in every window) and
-``placement_p06.rst`` (P6, the worst paths) and ``backend_routing.rst``
-(C1 to G4, clock tree, hold repair and global route). The picture ``p06_place.png``
+outline), ``spare_windows.rst`` (P4 and P5, spares in every window),
+``placement_p06.rst`` (P6, the worst paths), ``backend_routing.rst``
+(C1 to G4, clock tree, hold repair and global route), ``detailed_routing.rst``
+(R1, R2, F1 and the route in two stages) and ``tracker_cluster.rst`` (T1 and D50,
+the routing density of the tracker). The picture ``p06_place.png``
 shows P6 with the straps above M4 hidden.
