@@ -62,11 +62,12 @@ foreach net [dict values $touched] {
 puts "ECO: [expr {[llength [dict keys $after]] - [llength [dict keys $before]]}] cells added, [dict size $touched] nets rerouted"
 global_route -end_incremental
 
-# The router also takes up the markers that the route stage left. Two
-# passes bound its time, and whatever remains stands in the report.
+# One pass routes the touched nets and takes up what it can of the markers
+# that the route stage left. Each pass over the tracker patch runs for about
+# twenty minutes on one thread. Whatever remains stands in the report.
 detailed_route \
   -output_drc $::env(FLOW_DIR)/reports/eco_drc.rpt \
-  -droute_end_iter 2 \
+  -droute_end_iter 1 \
   -verbose 1
 
 # Fill and supplies
