@@ -62,12 +62,13 @@ foreach net [dict values $touched] {
 puts "ECO: [expr {[llength [dict keys $after]] - [llength [dict keys $before]]}] cells added, [dict size $touched] nets rerouted"
 global_route -end_incremental
 
-# One pass routes the touched nets and takes up what it can of the markers
-# that the route stage left. Each pass over the tracker patch runs for about
-# twenty minutes on one thread. Whatever remains stands in the report.
+# One pass (the last iteration is counted from 0) routes the touched nets
+# and takes up what it can of the markers that the route stage left. Each
+# pass over the tracker patch runs for about twenty minutes on one thread.
+# Whatever remains stands in the report.
 detailed_route \
   -output_drc $::env(FLOW_DIR)/reports/eco_drc.rpt \
-  -droute_end_iter 1 \
+  -droute_end_iter 0 \
   -verbose 1
 
 # Fill and supplies
