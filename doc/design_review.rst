@@ -103,8 +103,8 @@ the run records, not here.
      - serious
      - M5 straps over the full macro height with a V4 on every bar, M6 straps
        across the macro row every 5 to 10 µm.
-     - sign-off ``ir`` at 3%, drop map of the macro row
-       (``runs/ir_macro_row.png``, ``make ir-map``)
+     - sign-off ``ir`` at 3%, drop map of the macro row from a whole
+       sign-off run (``make ir-map``)
    * - DR-9
      - A STATUS read straight after a clear returns the old flags
      - The clear completes at P0 and the next read samples the two-flop copy

@@ -254,11 +254,36 @@ the trend.
      - 49,972
      - 7,952
      - 56.6%
+   * - R3
+     - dcbfd71
+     - 59
+     - route of F1's global route, stopped after iteration 5
+     - −78.0 (sign-off, SS)
+     - −827
+     - −17.1 FF func, −111.6 SS shift
+     - 0
+     - 255 router markers; 69 DRC deck markers in 38 windows
+     - 50,568
+     - 8,007
+     - 57.0%
+   * - E1
+     - 6009a35
+     - 59
+     - eco on R3, stopped in hold repair after 29 minutes
+     - not read
+     - not read
+     - −9.95 (repair log)
+     - not read
+     - not run
+     - not read
+     - not read
+     - not read
 
 Records: ``first_synthesis.rst`` (P4 and S59, the slot count and the
 outline), ``spare_windows.rst`` (P4 and P5, spares in every window),
 ``placement_p06.rst`` (P6, the worst paths), ``backend_routing.rst``
 (C1 to G4, clock tree, hold repair and global route), ``detailed_routing.rst``
-(R1, R2, F1 and the route in two stages) and ``tracker_cluster.rst`` (T1 and D50,
-the routing density of the tracker). The picture ``p06_place.png``
+(R1, R2, F1 and the route in two stages) ``tracker_cluster.rst`` (T1 and D50,
+the routing density of the tracker) and ``signoff_r3.rst`` (the whole
+sign-off run on R3). The picture ``p06_place.png``
 shows P6 with the straps above M4 hidden.

@@ -1,5 +1,5 @@
 # Layout picture of a DEF with the kit's LEFs, for the run records
-# Usage: klayout -zz -r scripts/layout_picture.py -rd def=FILE -rd png=FILE [-rd width=1600]
+# Usage: klayout -zz -r scripts/layout_picture.py -rd def=FILE -rd png=FILE [-rd width=1600] [-rd hide=LAYERS]
 import glob
 import os
 
@@ -19,12 +19,15 @@ view = pya.LayoutView()
 view.load_layout(globals()["def"], options, True)
 view.max_hier()
 
-# Supply straps above M4 hide the placement, so only rails, pins and outlines show
-hidden = ("M5", "M6", "M7", "M8", "M9", "V4", "V5", "V6", "V7", "V8")
+# Supply straps above M4 hide the placement, so only rails, pins and outlines
+# show. A filled, routed layout is drawn with its threshold-voltage layers,
+# M1, M2 and the straps above M7 hidden (-rd hide=...), which leaves the
+# signal wiring of M3 to M7 over the cell outlines.
+hidden = tuple(globals().get("hide", "M5,M6,M7,M8,M9,V4,V5,V6,V7,V8").split(","))
 iterator = view.begin_layers()
 while not iterator.at_end():
     properties = iterator.current()
-    if properties.source_name in hidden or any(properties.source.startswith(name + " ") or properties.source.startswith(name + "/") for name in hidden):
+    if any(properties.source_name == name or properties.source_name.startswith(name + ".") for name in hidden):
         properties.visible = False
         view.set_layer_properties(iterator, properties)
     iterator.next()

@@ -3,10 +3,15 @@ include = ["signoff/cupola_ssu.limits.toml", "signoff/cupola_ssu.power.toml"]
 design = "design.json"
 patience = 4
 
+# The flow's results. A database written outside the flow is judged with
+# -D flow=FOLDER, and its run record says so.
+[vars]
+flow = "build/flow"
+
 [files]
 synth = "build/flow/1_2_yosys.v"
-odb = "build/flow/final.odb"
-gds = "build/flow/final.gds"
+odb = "$flow/final.odb"
+gds = "$flow/final.gds"
 
 # Staging banks and index queue: the kit's typical-only views, own behavioural models
 [[macro]]

@@ -7,9 +7,10 @@ read_constraints_propagated
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 # Detailed routing
-# The router stops after five passes. In the first full route the last 413
-# markers, all in the tracker cluster, took eight more passes and two and a
-# half hours on one thread. The ECO stage's router goes on with them.
+# The router stops after iteration 5, its sixth pass. In the first full
+# route the last 413 markers, all in the tracker cluster, took eight more
+# passes and two and a half hours on one thread. The ECO stage's router goes
+# on with them.
 file mkdir $::env(FLOW_DIR)/reports
 detailed_route \
   -output_drc $::env(FLOW_DIR)/reports/route_drc.rpt \
