@@ -5,7 +5,7 @@ flow_default_goal := $(.DEFAULT_GOAL)
 
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_DIR ?= build/flow
-NUM_CORES ?= 8
+NUM_CORES ?= 12
 OPENROAD ?= openroad
 
 flow_root := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)

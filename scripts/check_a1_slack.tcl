@@ -23,7 +23,7 @@ set_propagated_clock [all_clocks]
 if {[info exists ::env(CHECK_ESTIMATE)]} {
   estimate_parasitics -global_routing
 } else {
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  read_extracted_parasitics [file rootname $database].a1_slack.spef
 }
 
 # Slack in the Liberty time unit, ps

@@ -22,12 +22,20 @@ proc read_stage_corners {stage} {
 
 # Functional constraints on a built tree
 # Port budgets then count from the mean arrival at each corner. scan_en is
-# left free, so that the shift paths into SI get their hold repair.
+# left free, so that the shift paths into SI get their hold repair. The
+# functional budget of scan_in would then fail setup on them, though the
+# shift mode gives them 10 ns, so only their hold is repaired here.
 proc read_constraints_propagated {} {
   set ::clock_tree_built 1
   read_sdc $::env(SDC_FUNC)
   set_propagated_clock [all_clocks]
   unset_case_analysis [get_ports scan_en]
+  set_false_path -setup -from [get_ports scan_in*]
+
+  # Paths through the T2 advance anchor keep 100 ps of setup slack for the
+  # gates that the A1 respin adds, so the flow times them 100 ps short. The
+  # bound counts clock latency and uncertainty as a setup check does.
+  set_max_delay [expr {943 - 100}] -through [get_pins u_write_tracker.u_t2_advance_keep.u_buffer/A]
 }
 
 # Slack summary of both corners, in ps (the timer works in seconds)

@@ -76,6 +76,9 @@ proc driver_of {net} {
 }
 
 # Macro clocks on the nearest register leaf
+# Each macro gets a buffer of its own beside its clock pins. The two pins
+# load 50 fF, five times a leaf's 20 flops, and hung on a leaf directly they
+# slowed its clock edges to 168 ps at TT.
 set leaves {}
 foreach net [register_leaves] {
   set driver [driver_of $net]
@@ -83,21 +86,46 @@ foreach net [register_leaves] {
   lassign [$driver getLocation] x y
   lappend leaves [list $net $x $y]
 }
+set dbu [$block getDbUnitsPerMicron]
+set buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set macros {}
 foreach iterm $macro_clocks {
-  set box [$iterm getBBox]
+  dict lappend macros [[$iterm getInst] getName] $iterm
+}
+dict for {macro_name pins} $macros {
+  set macro [$block findInst $macro_name]
+  set box [[lindex $pins 0] getBBox]
   set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
   set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set macro_box [$macro getBBox]
+  if {$pin_x < ([$macro_box xMin] + [$macro_box xMax]) / 2} {
+    set buffer_x [expr {[$macro_box xMin] - [$buffer_master getWidth] - $dbu}]
+  } else {
+    set buffer_x [expr {[$macro_box xMax] + $dbu}]
+  }
+
   set best {}
   foreach leaf $leaves {
     lassign $leaf net x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    set distance [expr {abs($x - $buffer_x) + abs($y - $pin_y)}]
     if {$best eq "" || $distance < [lindex $best 0]} {
       set best [list $distance $net]
     }
   }
-  $iterm connect [lindex $best 1]
-  puts [format "%s/%s on %s, %.1f um from its driver" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
-    [[lindex $best 1] getName] [expr {[lindex $best 0] / double([$block getDbUnitsPerMicron])}]]
+
+  set base [string map {. _} $macro_name]
+  set buffer [odb::dbInst_create $block $buffer_master ${base}_clock_buffer]
+  $buffer setLocation $buffer_x $pin_y
+  $buffer setPlacementStatus PLACED
+  set clock_net [odb::dbNet_create $block ${base}_clock]
+  $clock_net setSigType CLOCK
+  [$buffer findITerm A] connect [lindex $best 1]
+  [$buffer findITerm Y] connect $clock_net
+  foreach iterm $pins {
+    $iterm connect $clock_net
+  }
+  puts [format "%s clocked from %s, %.1f um from its driver" $macro_name \
+    [[lindex $best 1] getName] [expr {[lindex $best 0] / double($dbu)}]]
 }
 connect_supplies
 

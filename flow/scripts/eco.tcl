@@ -7,7 +7,8 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set block [ord::get_db_block]
 
 # Slack on extracted parasitics
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+read_extracted_parasitics $::env(FLOW_DIR)/objects/eco_before.spef {ss ff}
+file mkdir $::env(FLOW_DIR)/reports
 report_corners $::env(FLOW_DIR)/reports/eco_before.txt
 
 # Cell positions and masters before repair
@@ -21,12 +22,20 @@ proc cell_states {} {
 set before [cell_states]
 
 # Repair
-# Setup first, then hold with the delay cells that the clock tree and
-# global route stages also use, then setup again for paths that the hold
-# cells lengthened. Margins are small here because the extracted slack is
-# within a few ps of sign-off's.
+# Slew and capacitance first, then setup, then hold with the delay cells
+# that the clock tree and global route stages also use, then setup again
+# for paths that the hold cells lengthened. Margins are small because the
+# extracted slack here equals sign-off's. The global router's incremental
+# mode must be open while the resizer works, which otherwise crashes in the
+# router's callback. Three congestion iterations keep it out of the
+# tracker's congestion, where the default stalled hold repair for twenty
+# minutes.
 remove_fillers
-global_route -start_incremental
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3 0.35
+set_global_routing_layer_adjustment M4-M7 0.1
+global_route -start_incremental -allow_congestion -congestion_iterations 3
+repair_design
 repair_timing -setup -setup_margin 2 -verbose
 set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
 unset_dont_use $delay_cells
@@ -59,8 +68,14 @@ foreach net [dict values $touched] {
     odb::dbWire_destroy $wire
   }
 }
-puts "ECO: [expr {[llength [dict keys $after]] - [llength [dict keys $before]]}] cells added, [dict size $touched] nets rerouted"
-global_route -end_incremental
+set added 0
+foreach name [dict keys $after] {
+  if {![dict exists $before $name]} {
+    incr added
+  }
+}
+puts "ECO: $added cells added, [dict size $touched] nets rerouted"
+global_route -end_incremental -allow_congestion -congestion_iterations 3 -congestion_report_file $::env(FLOW_DIR)/reports/eco_congestion.rpt
 
 # One pass (the last iteration is counted from 0) routes the touched nets
 # and takes up what it can of the markers that the route stage left. Each
@@ -85,7 +100,7 @@ write_def $::env(FLOW_DIR)/final.def
 write_verilog $::env(FLOW_DIR)/final.v
 
 # Record
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+read_extracted_parasitics $::env(FLOW_DIR)/objects/eco.spef {ss ff}
 report_corners $::env(FLOW_DIR)/reports/eco_timing.txt
 report_checks -path_delay max -group_path_count 20 -format end -scenes ss > $::env(FLOW_DIR)/reports/eco_setup_worst20.txt
 report_checks -path_delay max -fields {slew capacitance fanout} -scenes ss > $::env(FLOW_DIR)/reports/eco_setup_path.txt

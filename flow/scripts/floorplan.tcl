@@ -178,10 +178,11 @@ proc bus_ports {base} {
 # east edges M4 and M6 take turns, so neighbours on one layer stand two slots
 # apart.
 #
-# North pins are M4 rectangles 192 nm deep, reached by a V4 from M5. Each is
+# North pins are M4 rectangles 216 nm deep, reached by a V4 from M5. Each is
 # centred on an M5 track, because a pin that straddles two tracks holds the
 # V4's M4 enclosure on neither, and the router then left four of them open
-# (DRT-0206). The depth gives the V4 room below the die edge.
+# (DRT-0206). The depth gives the V4 room below the die edge. It must be an
+# odd multiple of the 24 nm M4 width (M4.W.3), so 192 nm fails the deck.
 proc place_edge {names side start end} {
   set block [ord::get_db_block]
   set die [$block getDieArea]
@@ -205,8 +206,8 @@ proc place_edge {names side start end} {
       north {
         set track [expr {round(($along * $dbu - $m5_origin) / double($m5_step))}]
         set x [expr {($m5_origin + $track * $m5_step) / double($dbu)}]
-        place_pin -pin_name $name -layer M4 -location [list $x [expr {$top - 0.096}]] \
-          -pin_size {0.084 0.192} -placed_status
+        place_pin -pin_name $name -layer M4 -location [list $x [expr {$top - 0.108}]] \
+          -pin_size {0.084 0.216} -placed_status
       }
     }
     incr index

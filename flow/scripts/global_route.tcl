@@ -24,19 +24,23 @@ if {[catch {global_route -congestion_iterations 50 -verbose \
 # Repair
 estimate_parasitics -global_routing
 report_corners $::env(FLOW_DIR)/reports/global_route_before_repair.txt
-repair_design
+# In R3, 336 pins were over the 320 ps slew limit at SS once routed, most
+# of them hold cells and scan inputs, so the limit is kept with a margin.
+repair_design -slew_margin 20
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(FLOW_DIR)/reports/congestion_repair_design.rpt
 
 # Setup, hold, then setup again
-# Routed clock wires move hold by up to 90 ps from the tree stage's
+# Setup keeps 30 ps over this estimate, because in R3 the extracted slack
+# after detailed routing was 84 ps below it on the drain's long fanout
+# nets. Routed clock wires move hold by up to 90 ps from the tree stage's
 # estimate. With BUFx2 alone, hold repair here inserted 4,000 buffers and
 # legalization could not place 34 cells beside the west index pins
 # (DPL-0036). The HB delay cells need about a third as many. Legalizing the
 # hold cells moves cells on setup paths, so setup is repaired once more.
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 5 -verbose
+repair_timing -setup -setup_margin 30 -verbose
 connect_supplies
 global_route -start_incremental
 detailed_placement
@@ -53,7 +57,7 @@ detailed_placement
 global_route -end_incremental
 
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 5 -verbose
+repair_timing -setup -setup_margin 30 -verbose
 connect_supplies
 global_route -start_incremental
 detailed_placement

@@ -65,3 +65,34 @@ proc is_clock_gate {master} {
 proc is_flop {master} {
   return [expr {[$master isCore] && [$master isSequential] && ![is_clock_gate $master]}]
 }
+
+# Extracted parasitics for the timer
+# extract_parasitics annotates none of the timer's corners in this OpenROAD,
+# so timing after it alone runs on pin loads without wires. The SPEF is
+# written and read back into each corner, as sign-off reads it, and the
+# annotation is counted so that a missing one stops the script.
+proc read_extracted_parasitics {spef {corners {}}} {
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  file mkdir [file dirname $spef]
+  file delete $spef
+  write_spef $spef
+  if {![file exists $spef]} {
+    error "extraction gave no parasitics for $spef"
+  }
+  if {[llength $corners]} {
+    foreach corner $corners {
+      read_spef -corner $corner $spef
+    }
+  } else {
+    read_spef $spef
+  }
+  with_output_to_variable annotation { report_parasitic_annotation }
+  if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+    error "no parasitic annotation report"
+  }
+  set drivers [llength [get_nets *]]
+  puts "parasitics: $unannotated of $drivers nets without wires"
+  if {$unannotated > 0.1 * $drivers} {
+    error "$unannotated of $drivers nets have no extracted parasitics"
+  }
+}

@@ -25,7 +25,9 @@ foreach inst [$block getInsts] {
     lappend spares $inst
   }
 }
-global_placement -timing_driven -routability_driven -density 0.6
+# A target density of 0.5 spreads the write tracker's slot table, whose
+# pins at 0.6 were too dense for the detailed router to finish.
+global_placement -timing_driven -routability_driven -density 0.5
 foreach inst $spares {
   $inst setPlacementStatus PLACED
 }

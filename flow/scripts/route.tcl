@@ -32,7 +32,7 @@ check_placement -verbose
 write_stage route
 
 # Record
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+read_extracted_parasitics $::env(FLOW_DIR)/objects/route.spef {ss ff}
 report_corners $::env(FLOW_DIR)/reports/route_timing.txt
 report_checks -path_delay max -group_path_count 20 -format end -scenes ss > $::env(FLOW_DIR)/reports/route_setup_worst20.txt
 report_checks -path_delay max -fields {slew capacitance fanout} -scenes ss > $::env(FLOW_DIR)/reports/route_setup_path.txt

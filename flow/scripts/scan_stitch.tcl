@@ -162,9 +162,9 @@ foreach chain $chains {
 
   set in_port [$block findBTerm "scan_in\[$index\]"]
   lassign [pin_location $in_port] x y
-  set in_buffer [port_buffer "scan_in_buffer\[$index\]" $x $y]
+  set in_buffer [port_buffer "scan_in_buffer_$index" $x $y]
   [$in_buffer findITerm A] connect [$in_port getNet]
-  set previous [odb::dbNet_create $block "scan_in_buffered\[$index\]"]
+  set previous [odb::dbNet_create $block "scan_in_buffered_$index"]
   [$in_buffer findITerm Y] connect $previous
 
   set position 0
@@ -191,7 +191,7 @@ foreach chain $chains {
     odb::dbInst_destroy $tie
   }
   lassign [pin_location $out_port] x y
-  set out_buffer [port_buffer "scan_out_buffer\[$index\]" $x $y]
+  set out_buffer [port_buffer "scan_out_buffer_$index" $x $y]
   [$out_buffer findITerm A] connect $previous
   [$out_buffer findITerm Y] connect $out_net
 
