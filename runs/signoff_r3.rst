@@ -62,16 +62,19 @@ slot-select buffers (``place7283``, ``place7282``, fanout 25 and 15) and
 three AND4 gates to ``u_drain.read_beat[36]``, 1.32 ns against 0.943 ns plus
 the clock arrival. The flow's own timing of the same database, with the
 platform's extraction rules, gave +103.8 ps at SS, so flow and sign-off
-differ by about 180 ps on this path. We have not found why yet, and the
-repair margins cannot be trusted until we do.
+differ by about 180 ps on this path. The cause was found later: the flow's
+extraction annotated none of its timing corners, so the flow timed the
+routed database without wires (``flow_timing.rst``).
 
 The project's own checks on the same database all passed: floorplan,
 utilization (48.3% starting, 57.0% final), the four-state reset check on
 the RTL and on ``final.v`` (437 ``clk`` and 79 ``pclk`` cycles, no unknown
 sample), scan shift through all 17 chains of ``final.v`` (211 s), A1
 readiness, A1 slack (T2 advance 248.5 ps, STATUS read 2,628.1 ps, limit
-100 ps, extracted parasitics), SLVT share 7.72% and spares in 32 of 32
-windows. The floorplan check rebuilt the placement in ``build/r3`` from a
+100 ps), SLVT share 7.72% and spares in 32 of 32
+windows. The A1 slack figures were later found to be timed without wires,
+and with them the T2 advance keeps 10.4 ps, so that check fails on R3
+(``flow_timing.rst``). The floorplan check rebuilt the placement in ``build/r3`` from a
 copy of the synthesized database, because that folder had no stage stamps,
 and found the same 41,813 cells.
 

@@ -27,7 +27,7 @@ north pins drawn 192 nm deep (an even multiple of the M4 width, which the
 DRC deck forbids), and scan-out buffer names that the power check cannot
 match. R3 was judged from `build/r3`, where its route database was written
 out by hand, so `make signoff` (which runs the ECO stage) does not give the
-same database. All own checks pass on it.
+same database. All own checks but the A1 slack pass on it.
 
 | Target (the specification's) | Limit | Measured | Run |
 |---|---|---|---|
@@ -41,7 +41,7 @@ same database. All own checks pass on it.
 | Die (fixed at RTL freeze) | W = 2H | 189.072 × 94.536 µm, 17,874.1 µm² | F1 |
 | SLVT share of cells | at most 28% | 7.72% | R3 |
 | Spare cells | 2 to 3% of cell area, a set in every 25 µm window | 32 of 32 windows | R3 |
-| Setup slack left for the A1 gates (T2 advance, STATUS read) | 100 ps | 248.5 ps, 2,628.1 ps | R3, extracted |
+| Setup slack left for the A1 gates (T2 advance, STATUS read) | 100 ps | 10.4 ps, 2,586.8 ps (the 248.5 ps first given was timed without wires) | R3, extracted |
 | Index to first beat | at most 16 cycles | 12 | bench `latency`, R3 sign-off |
 | Sustained rate at R = SLOTS − 11 | at least 1,000 rows per 1,000 cycles | 1,000 | bench `workload`, R3 sign-off |
 | Coverage, mutants, bench on RTL and netlists | sign-off bars | pass | R3, sign-off |
