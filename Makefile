@@ -30,9 +30,11 @@ early: $(FLOW_DIR)/place.odb
 OWN_CHECKS = floorplan-check utilization xcheck-rtl xcheck-netlist scan-shift a1-readiness a1-slack slvt spares-check
 own_check_env = XCHECK_NETLIST=$(FLOW_DIR)/final.v A1_PLACED_DB=$(FLOW_DIR)/final.odb SLVT_DB=$(FLOW_DIR)/final.odb SPARES_DB=$(FLOW_DIR)/final.odb
 
+SIGNOFF_JOBS ?= 12
+
 signoff: gds
 	@status=0; \
-	$(SIGNOFF) run $(CONFIG) || status=1; \
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --record || status=1; \
 	for check in $(OWN_CHECKS); do \
 	  if $(MAKE) --no-print-directory $$check $(own_check_env); then echo "own check $$check: pass"; \
 	  elif grep -q "^$$check[[:space:]]" signoff/pending 2>/dev/null; then echo "own check $$check: open"; \

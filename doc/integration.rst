@@ -173,7 +173,7 @@ and was fixed with the RTL freeze (record RTL freeze).
 
 Pins sit on the die edge, spread evenly along it, in the order that the
 block specification gives (section Floorplan, Pins). The west and east groups
-run the full height of the block. A north pin is 84 nm wide and 192 nm deep,
+run the full height of the block. A north pin is 84 nm wide and 216 nm deep,
 centred on an M5 track.
 
 Power

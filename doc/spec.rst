@@ -431,7 +431,9 @@ Clock tree
 One ``clk`` tree starts at the middle of the north edge, and one ``pclk`` tree
 at its pin in the east half of that edge. The register files' clock pins are taken off ``clk`` before
 the trees are built and hung afterwards on ungated leaves of the register
-tree, each near its macro. Left to itself the builder gives the macros a tree
+tree, each macro through a buffer of its own beside its pins. Its two clock
+pins load 50 fF, about five leaves' worth of flops, so a leaf that carried
+them directly would break the 60 ps clock slew limit. Left to itself the builder gives the macros a tree
 of their own, clocked well ahead of the registers that feed them, and hold
 repair at their inputs then needs thousands of buffers. Hold repair after the
 tree and after global routing may use the kit's HB delay cells, which the
@@ -554,8 +556,9 @@ Pins
      - 120
 
 Every signal pin is on M4 or M6, north pins included. A north pin is an M4
-rectangle 84 nm wide and 192 nm deep, centred on an M5 track, so that a V4
-from that track lands inside it. Pins that straddled two M5 tracks were left
+rectangle 84 nm wide and 216 nm deep, centred on an M5 track, so that a V4
+from that track lands inside it. The depth is one of the M4 widths that the
+design rules allow (24, 120, 216, 312 or 408 nm), and 192 nm breaks M4.W.3. Pins that straddled two M5 tracks were left
 open by the router. On an 88 µm edge the
 west pins take about one M4 track in four and one M6 track in three when split
 evenly between the layers. Signals route on M2 to M7.

@@ -278,12 +278,25 @@ the trend.
      - not read
      - not read
      - not read
+   * - E2
+     - 9e0aa44
+     - 59
+     - the eco stage's repair steps on R3, without its repair_design, SPEF in each corner, not routed
+     - +2.4 (resizer, SS)
+     - 0
+     - +3.0 FF, +7.3 SS (resizer)
+     - not run
+     - not run
+     - +273 delay cells
+     - not read
+     - not read
 
 Records: ``first_synthesis.rst`` (P4 and S59, the slot count and the
 outline), ``spare_windows.rst`` (P4 and P5, spares in every window),
 ``placement_p06.rst`` (P6, the worst paths), ``backend_routing.rst``
 (C1 to G4, clock tree, hold repair and global route), ``detailed_routing.rst``
 (R1, R2, F1 and the route in two stages) ``tracker_cluster.rst`` (T1 and D50,
-the routing density of the tracker) and ``signoff_r3.rst`` (the whole
-sign-off run on R3). The picture ``p06_place.png``
+the routing density of the tracker), ``signoff_r3.rst`` (the whole
+sign-off run on R3) and ``flow_timing.rst`` (E2, the flow's timing against
+sign-off, the register files' clock buffers). The picture ``p06_place.png``
 shows P6 with the straps above M4 hidden.

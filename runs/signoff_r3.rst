@@ -37,7 +37,7 @@ cause. We have not run the command again with them.
      - route stopped after iteration 5, ECO unfinished
    * - drc
      - fail: 48 M4.W.3, 21 spacing markers
-     - north pins 192 nm deep (8 × 24 nm); the tracker patch
+     - north pins 192 nm deep, not in the M4 width table; the tracker patch
    * - slack
      - fail: setup −78.0 ps SS, hold −17.1 ps FF (func), −111.6 ps SS
        (shift)

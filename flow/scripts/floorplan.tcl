@@ -181,8 +181,9 @@ proc bus_ports {base} {
 # North pins are M4 rectangles 216 nm deep, reached by a V4 from M5. Each is
 # centred on an M5 track, because a pin that straddles two tracks holds the
 # V4's M4 enclosure on neither, and the router then left four of them open
-# (DRT-0206). The depth gives the V4 room below the die edge. It must be an
-# odd multiple of the 24 nm M4 width (M4.W.3), so 192 nm fails the deck.
+# (DRT-0206). The depth gives the V4 room below the die edge. It must be
+# one of the M4 widths that the rules allow (24, 120, 216, 312 or 408 nm),
+# and 192 nm broke M4.W.3.
 proc place_edge {names side start end} {
   set block [ord::get_db_block]
   set die [$block getDieArea]

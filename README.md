@@ -23,8 +23,8 @@ The last whole `signoff` run, on the routed database of R3, ended in
 `signoff/pending` with its figure and cause, and `runs/signoff_r3.rst`
 records the run. The main causes are a detailed route that was stopped with
 255 markers in the tracker, an ECO stage whose timing repair did not finish,
-north pins drawn 192 nm deep (an even multiple of the M4 width, which the
-DRC deck forbids), and scan-out buffer names that the power check cannot
+north pins drawn 192 nm deep (not one of the M4 widths that the
+DRC deck allows), and scan-out buffer names that the power check cannot
 match. R3 was judged from `build/r3`, where its route database was written
 out by hand, so `make signoff` (which runs the ECO stage) does not give the
 same database. All own checks but the A1 slack pass on it.
