@@ -290,6 +290,30 @@ the trend.
      - +273 delay cells
      - not read
      - not read
+   * - R4
+     - 9e0aa44
+     - 59
+     - whole flow to detailed route, stopped after iteration 5
+     - −27.0 (extracted, SS, with the A1 bound)
+     - −45
+     - −33.3 FF
+     - 0
+     - 35 router markers
+     - 52,019
+     - 8,153
+     - 58.0%
+   * - E3
+     - 9e0aa44
+     - 59
+     - eco on R4, detailed route stopped at 1,431,168 violations
+     - not read
+     - not read
+     - −22.0 FF (resizer)
+     - congested (GRT-0115)
+     - not run
+     - +177
+     - not read
+     - not read
 
 Records: ``first_synthesis.rst`` (P4 and S59, the slot count and the
 outline), ``spare_windows.rst`` (P4 and P5, spares in every window),
@@ -297,6 +321,7 @@ outline), ``spare_windows.rst`` (P4 and P5, spares in every window),
 (C1 to G4, clock tree, hold repair and global route), ``detailed_routing.rst``
 (R1, R2, F1 and the route in two stages) ``tracker_cluster.rst`` (T1 and D50,
 the routing density of the tracker), ``signoff_r3.rst`` (the whole
-sign-off run on R3) and ``flow_timing.rst`` (E2, the flow's timing against
-sign-off, the register files' clock buffers). The picture ``p06_place.png``
+sign-off run on R3), ``flow_timing.rst`` (E2, the flow's timing against
+sign-off, the register files' clock buffers) and ``route_r4.rst`` (R4, E3
+and the sign-off run on R4). The picture ``p06_place.png``
 shows P6 with the straps above M4 hidden.

@@ -8,53 +8,61 @@ returns each tile buffer to the core once every row is written. The block is
 one flat level, `cupola_ssu`, in ASAP7 at 1.06 GHz, with nine register-file
 macros (eight staging banks and the index queue) and a 59-slot write tracker.
 
-![Routed layout of run R3, M4 to M7](runs/r3_layout.png)
+![Routed layout of run R4, M4 to M7](runs/r4_layout.png)
 
-Run R3 (flow of commit dcbfd71), detailed routing stopped after six iterations, with
-only the M4 to M7 wiring drawn. M7 (the upright strokes) gathers over the
-write tracker in the middle of the band, and the nine register files stand
-in one row along the south edge.
+Run R4 (flow of commit 9e0aa44), detailed routing stopped after six
+iterations, with only the M4 to M7 wiring drawn. M7 (the upright strokes)
+gathers over the write tracker in the middle of the band, and the nine
+register files stand in one row along the south edge.
 
 ## Status
 
 The RTL is frozen (`runs/rtl_freeze.rst`). The design is **not signed off**.
-The last whole `signoff` run, on the routed database of R3, ended in
-`SIGNOFF FAIL` with 17 checks passed and 11 failed. Every miss stands in
-`signoff/pending` with its figure and cause, and `runs/signoff_r3.rst`
-records the run. The main causes are a detailed route that was stopped with
-255 markers in the tracker, an ECO stage whose timing repair did not finish,
-north pins drawn 192 nm deep (not one of the M4 widths that the
-DRC deck allows), and scan-out buffer names that the power check cannot
-match. R3 was judged from `build/r3`, where its route database was written
-out by hand, so `make signoff` (which runs the ECO stage) does not give the
-same database. All own checks but the A1 slack pass on it.
+The last whole `signoff` run judged the routed database of R4 without its
+ECO and ended in `SIGNOFF FAIL` with 16 checks passed (`runs/route_r4.rst`).
+Of the rest, seven are misses that stand in `signoff/pending` with their
+figures: routing, LVS and DRC from 35 router markers left in the write
+tracker, static IR drop on VDD, slack, slew and clock-pin slew. Four checks
+(parasitics, power, constrained, exceptions) found nothing wrong and failed
+only because their rows from R3 were still pending, which are now removed,
+and `sdc` failed because the functional mode gave
+`scan_in` a delay that no port budget of the specification covers. That
+constraint was replaced by a false path from `scan_in` after the run, and a
+run of the timing checks alone on R4 with it gives the slack figures below.
+The ECO stage's repair works on R4, but its detailed route diverged (run
+E3), so `make signoff` does not yet reproduce a database that passes. R4 was
+judged from `build/r4`, where its route database was copied and streamed
+by hand.
 
 | Target (the specification's) | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 0.943 ns, setup slack ≥ 0 | −78.0 ps (33 endpoints), no ECO | R3, sign-off |
-| Hold | slack ≥ 0 | −17.1 ps FF in `func`, −111.6 ps SS in `shift` | R3, sign-off |
-| Port registers within 5% of the mean clock arrival | 47.15 ps | 47.3 ps, 2 of 1,881 over | R3, sign-off |
-| Clock-pin slew at TT | 60 ps | 168 ps on 109 of 9,250 pins | R3, sign-off |
-| Placed standard cells (taps aside) | about 50,000 | 50,568 | R3 |
-| Starting utilization | 48% | 47.7% computed, 48.3% placed | F1 |
-| Final utilization | | 57.0% | R3 |
+| Core clock at SS, 0.63 V, 100 C | 0.943 ns, setup slack ≥ 0 | −27.0 ps (4 T1 compare endpoints), no ECO | R4, timing checks with the new constraint |
+| Hold | slack ≥ 0 | −33.3 ps FF in `func` (53 endpoints), −56.1 ps SS in `shift` (2) | R4, sign-off |
+| Port registers within 5% of the mean clock arrival | 47.15 ps | 44.2 ps | R4, sign-off |
+| Clock-pin slew at TT | 60 ps | 118.5 ps on 83 of 9,250 pins | R4, sign-off |
+| Placed standard cells (taps aside) | about 50,000 | 52,019 | R4 |
+| Starting utilization | 48% | 47.7% computed, 48.5% placed | R4 |
+| Final utilization | | 58.0% | R4 |
 | Die (fixed at RTL freeze) | W = 2H | 189.072 × 94.536 µm, 17,874.1 µm² | F1 |
-| SLVT share of cells | at most 28% | 7.72% | R3 |
-| Spare cells | 2 to 3% of cell area, a set in every 25 µm window | 32 of 32 windows | R3 |
-| Setup slack left for the A1 gates (T2 advance, STATUS read) | 100 ps | 10.4 ps, 2,586.8 ps (the 248.5 ps first given was timed without wires) | R3, extracted |
-| Index to first beat | at most 16 cycles | 12 | bench `latency`, R3 sign-off |
-| Sustained rate at R = SLOTS − 11 | at least 1,000 rows per 1,000 cycles | 1,000 | bench `workload`, R3 sign-off |
-| Coverage, mutants, bench on RTL and netlists | sign-off bars | pass | R3, sign-off |
-| Equivalence, crossings, structure | sign-off bars | pass | R3, sign-off |
-| Static IR drop per rail | at most 3% (21.0 mV) | not measured on R3 (power check stopped); 20.0 mV VDD on a partly routed trial, an estimate | development run |
-| DRC, LVS, routing | clean | 69 DRC markers in 38 of 190 windows, 25 shorts, 255 router markers | R3, sign-off |
+| SLVT share of cells | at most 28% | 9.58% | R4 |
+| Spare cells | 2 to 3% of cell area, a set in every 25 µm window | 32 of 32 windows | R4 |
+| Setup slack left for the A1 gates (T2 advance, STATUS read) | 100 ps | 153.5 ps, 2,572.2 ps | R4, extracted |
+| Index to first beat | at most 16 cycles | 12 | bench `latency`, R4 sign-off |
+| Sustained rate at R = SLOTS − 11 | at least 1,000 rows per 1,000 cycles | 1,000 | bench `workload`, R4 sign-off |
+| Coverage, mutants, bench on RTL and netlists | sign-off bars | pass | R4, sign-off |
+| Equivalence, crossings, structure | sign-off bars | pass | R4, sign-off |
+| Static IR drop per rail | at most 3% (21.0 mV) | VDD 23.8 mV (3.40%), VSS 16.6 mV (2.38%), an estimate | R4, sign-off |
+| DRC, LVS, routing | clean | 1 DRC marker in 38 of 190 windows, 2 shorts, 35 router markers | R4, sign-off |
 
-The run table and a record of each run that decided something are in
-`runs/`. Figures that rest on the register files' typical-only views and
-behavioural models are estimates. The next run places at a density of 0.5
-(run D50), which lowers the tracker's pin density by a fifth at global
-route, and carries the fixes for the pins, the buffer names and the scan
-port constraints.
+The own checks run on R4 pass: floorplan, four-state reset check on `final.v`,
+scan shift through all 17 chains, A1 readiness and slack, SLVT share and
+spares. The drop map of the macro row (`runs/ir_macro_row.png`) puts the VDD
+hot spot in the pin channel between banks 4 and 5. The run table and a
+record of each run that decided something are in `runs/`. Figures that rest
+on the register files' typical-only views and behavioural models are
+estimates. The next runs must make the ECO's detailed route converge, give
+the channel between banks 4 and 5 more supply, and balance the drain's
+gated read clock against the slot tables' line clocks.
 
 ## Layout of the repository
 
