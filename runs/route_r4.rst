@@ -168,7 +168,13 @@ refuses that delay, since no port budget of the specification gives
 ``scan_in`` one in ``func``. A run of the timing checks alone with a false
 path from ``scan_in`` in place of the delay (``--only
 constrained,exceptions,sdc,slack``) gave −27.0 ps at SS on four T1 compare
-endpoints and the same hold figures.
+endpoints and the same hold figures. Its constraint checks were still
+running when this record was written, so the committed constraints keep the
+delay. Without it the flow would also lose the hold repair of the shift
+paths from ``scan_in``, which it times on the functional constraints, and
+the functional false path would match no path. The limits give the scan
+ports no functional input budget, so the constraint must come out of
+``func`` while the flow keeps the shift mode's minimum delay for repair.
 
 The remaining hold miss in ``shift`` is ``rst_n`` into the first stage of
 its reset synchroniser. The shift mode times ``rst_n`` as a clocked input,

@@ -25,10 +25,13 @@ figures: routing, LVS and DRC from 35 router markers left in the write
 tracker, static IR drop on VDD, slack, slew and clock-pin slew. Four checks
 (parasitics, power, constrained, exceptions) found nothing wrong and failed
 only because their rows from R3 were still pending, which are now removed,
-and `sdc` failed because the functional mode gave
+and `sdc` failed because the functional mode gives
 `scan_in` a delay that no port budget of the specification covers. That
-constraint was replaced by a false path from `scan_in` after the run, and a
-run of the timing checks alone on R4 with it gives the slack figures below.
+delay also fails setup from `scan_in` by 1.44 ns, since the timer keeps the
+check at the scan inputs. A run of the timing checks alone on R4 with a
+false path from `scan_in` in its place gives the setup figure below; its
+checks of the constraints had not finished, so the committed constraints
+still carry the delay.
 The ECO stage's repair works on R4, but its detailed route diverged (run
 E3), so `make signoff` does not yet reproduce a database that passes. R4 was
 judged from `build/r4`, where its route database was copied and streamed
@@ -36,7 +39,7 @@ by hand.
 
 | Target (the specification's) | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 0.943 ns, setup slack ≥ 0 | −27.0 ps (4 T1 compare endpoints), no ECO | R4, timing checks with the new constraint |
+| Core clock at SS, 0.63 V, 100 C | 0.943 ns, setup slack ≥ 0 | −27.0 ps (4 T1 compare endpoints), no ECO; −1.44 ns from `scan_in` with the committed constraints | R4, timing checks with a false path from `scan_in`; R4, sign-off |
 | Hold | slack ≥ 0 | −33.3 ps FF in `func` (53 endpoints), −56.1 ps SS in `shift` (2) | R4, sign-off |
 | Port registers within 5% of the mean clock arrival | 47.15 ps | 44.2 ps | R4, sign-off |
 | Clock-pin slew at TT | 60 ps | 118.5 ps on 83 of 9,250 pins | R4, sign-off |
