@@ -168,13 +168,19 @@ refuses that delay, since no port budget of the specification gives
 ``scan_in`` one in ``func``. A run of the timing checks alone with a false
 path from ``scan_in`` in place of the delay (``--only
 constrained,exceptions,sdc,slack``) gave −27.0 ps at SS on four T1 compare
-endpoints and the same hold figures. Its constraint checks were still
-running when this record was written, so the committed constraints keep the
-delay. Without it the flow would also lose the hold repair of the shift
-paths from ``scan_in``, which it times on the functional constraints, and
-the functional false path would match no path. The limits give the scan
-ports no functional input budget, so the constraint must come out of
-``func`` while the flow keeps the shift mode's minimum delay for repair.
+endpoints and the same hold figures, but two other checks failed on it::
+
+   FAIL  constrained  18 of 19 items passed, 816 s
+           fail input_delay/func: 17 inputs have no set_input_delay: scan_in[0], scan_in[10], ...
+   FAIL  exceptions   2 of 3 items passed, 816 s
+           fail paths: 1 of 16 exceptions match no path in any mode: set_false_path at ...:73
+   PASS  sdc          21 of 21 items passed, 817 s
+
+So every input needs a delay in ``func``, and the limits give the scan
+inputs no functional budget to hold one. The committed constraints keep the
+delay for now, and the item stays open. The next attempt is a functional
+budget for the scan inputs in the implementation settings, with a setup
+exception from ``scan_in`` whose proof is the scan enable's case analysis.
 
 The remaining hold miss in ``shift`` is ``rst_n`` into the first stage of
 its reset synchroniser. The shift mode times ``rst_n`` as a clocked input,

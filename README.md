@@ -29,9 +29,10 @@ and `sdc` failed because the functional mode gives
 `scan_in` a delay that no port budget of the specification covers. That
 delay also fails setup from `scan_in` by 1.44 ns, since the timer keeps the
 check at the scan inputs. A run of the timing checks alone on R4 with a
-false path from `scan_in` in its place gives the setup figure below; its
-checks of the constraints had not finished, so the committed constraints
-still carry the delay.
+false path from `scan_in` in its place gives the setup figure below, but
+then fails `constrained` (an input without a delay) and `exceptions` (a false
+path that matches nothing), so the committed constraints still carry the
+delay and the item is open.
 The ECO stage's repair works on R4, but its detailed route diverged (run
 E3), so `make signoff` does not yet reproduce a database that passes. R4 was
 judged from `build/r4`, where its route database was copied and streamed
