@@ -59,21 +59,17 @@ set_max_delay -ignore_clock_latency 5000 -from [get_ports presetn]
 set_false_path -hold -from [get_ports presetn]
 
 # Scan ports
-# They keep the shift mode's 2.0 ns relation to their chain's clock. scan_in reaches only scan inputs,
-# which scan_en low deselects. scan_out carries chain data only while scan_en is high, which the shift
-# mode times, so its functional paths are false.
-set core_scan_in {}
+# The specification gives them no functional budget. Outside shift the parent holds scan_in steady,
+# and with scan_en low it reaches only deselected scan inputs, so it is held constant here. scan_out
+# carries chain data only while scan_en is high, which the shift mode times, so its functional paths
+# are false. It keeps the shift mode's 2.0 ns relation to its chain's clock.
+set_case_analysis 0 [get_ports scan_in*]
 set core_scan_out {}
 for {set chain 0} {$chain < 16} {incr chain} {
-  lappend core_scan_in "scan_in\[$chain\]"
   lappend core_scan_out "scan_out\[$chain\]"
 }
-set_input_delay {*}$core_side -max 2000 [get_ports $core_scan_in]
-set_input_delay {*}$core_side -min 0 [get_ports $core_scan_in]
 set_output_delay {*}$core_side -max 2000 [get_ports $core_scan_out]
 set_output_delay {*}$core_side -min 0 [get_ports $core_scan_out]
-set_input_delay {*}$apb_side -max 2000 [get_ports {scan_in[16]}]
-set_input_delay {*}$apb_side -min 0 [get_ports {scan_in[16]}]
 set_output_delay {*}$apb_side -max 2000 [get_ports {scan_out[16]}]
 set_output_delay {*}$apb_side -min 0 [get_ports {scan_out[16]}]
 set_false_path -to [get_ports scan_out*]

@@ -60,8 +60,8 @@ the parent could use. A parent wire on M8 would also couple onto our M7
 signals, which the block's own parasitics don't include. So the parent
 routes nothing over the block below M9, and M9 stays free for its supply.
 
-The GDS target runs the flow's own ``gds`` target with the ``eco`` stage
-taken as up to date. It stops when ``eco.odb`` or ``final.def`` is missing
+The GDS target runs the flow's own ``gds`` target with the ``eco_route`` stage
+taken as up to date. It stops when ``eco_route.odb`` or ``final.def`` is missing
 rather than run that stage, and it writes ``final.gds`` into ``FLOW_DIR``.
 
 Each Liberty view is written in an OpenROAD session of its own, with only
@@ -192,13 +192,13 @@ over the whole core width. The figures come from the power grid stage
      - Width
      - Centres (y, µm)
    * - ``VDD``
-     - 4
+     - 8
      - 1.6 µm
-     - 15.88, 37.48, 59.08, 80.68
+     - 10.48, 21.28, 32.08, 42.88, 53.68, 64.48, 75.28, 86.08
    * - ``VSS``
-     - 5
+     - 9
      - 1.6 µm
-     - 5.08, 26.68, 48.28, 69.88, 91.48
+     - 5.08, 15.88, 26.68, 37.48, 48.28, 59.08, 69.88, 80.68, 91.48
 
 The block has no M9. We assume that the parent's M9 straps cross every M8
 strap of their net at least every 20 µm, with a via at each crossing. Those
@@ -258,11 +258,16 @@ modes, ``func`` with ``scan_en`` at 0 and ``shift`` with ``scan_en`` at 1 and
 both clocks at 10 ns. Chain lengths and order are in the block
 specification, section DFT.
 
-The Liberty views are of mode ``func`` only. In them ``scan_en`` has no arc,
-because it is held constant, while ``scan_in`` and ``scan_out`` keep the arcs
-of the first and last flop of each chain. The view does not carry the false
-path to ``scan_out`` in ``func``, so the parent must declare it. A view of
-mode ``shift`` is not written.
+Outside shift the parent must hold ``scan_in`` steady, as it holds
+``scan_en`` at 0. The mode ``func`` holds both constant, since with
+``scan_en`` at 0 the scan inputs reach only deselected flop inputs, and the
+block specification gives the scan ports no functional budget.
+
+The Liberty views are of mode ``func`` only. In them ``scan_en`` and
+``scan_in`` have no arcs, because they are held constant, while ``scan_out``
+keeps the arcs of the last flop of each chain. The view does not carry the
+false path to ``scan_out`` in ``func``, so the parent must declare it. A view
+of mode ``shift`` is not written.
 
 Register files
 ==============
@@ -279,7 +284,7 @@ Trial run of the targets
 
 The targets have been run once, on a stand-in for the routed database, to
 test the mechanics. A copy of the globally routed database served as
-``final.odb`` and ``eco.odb``, with ``final.def`` written from it. The
+``final.odb`` and the last stage's database, with ``final.def`` written from it. The
 abstract, both netlists, the SDC copies and the GDS were written. We checked
 the outline, pins, supply pins and obstructions of the abstract, the cell
 count and supplies of both netlists, and the top cell and size of the GDS.

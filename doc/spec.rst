@@ -429,16 +429,26 @@ Clock tree
 ----------
 
 One ``clk`` tree starts at the middle of the north edge, and one ``pclk`` tree
-at its pin in the east half of that edge. The register files' clock pins are taken off ``clk`` before
-the trees are built and hung afterwards on ungated leaves of the register
-tree, each macro through a buffer of its own beside its pins. Its two clock
-pins load 50 fF, about five leaves' worth of flops, so a leaf that carried
-them directly would break the 60 ps clock slew limit. Left to itself the builder gives the macros a tree
-of their own, clocked well ahead of the registers that feed them, and hold
-repair at their inputs then needs thousands of buffers. Hold repair after the
-tree and after global routing may use the kit's HB delay cells, which the
-platform otherwise keeps out of mapping. They need about a third as many
-cells as buffers for the same repair.
+at its pin in the east half of that edge. The register files' clock pins are
+taken off ``clk`` before the trees are built and hung afterwards on ungated
+leaves of the register tree, each macro through a buffer of its own beside
+its pins. Its two clock pins load 50 fF, about five leaves' worth of flops,
+so a leaf that carried them directly would break the 60 ps clock slew limit.
+Left to itself the builder gives the macros a tree of their own, clocked well
+ahead of the registers that feed them, and hold repair at their inputs then
+needs thousands of buffers.
+
+The builder sometimes hangs loads that lie far apart on one net. In R4 one
+leaf of the drain's ``macro_clk`` spread over 86 µm, and a balancing delay
+buffer drove both the index queue's input gate at the west edge and the
+drain's read gate 108 µm east of it, which made ``read_beat`` 75 ps late once
+routed. After the tree is built, a net of the tree whose loads spread over
+more than 70 µm is therefore cut into parts of at most 35 µm, each driven by
+a copy of the net's buffer from the same input net.
+
+Hold repair after the tree and after global routing may use the kit's HB
+delay cells, which the platform otherwise keeps out of mapping. They need
+about a third as many cells as buffers for the same repair.
 
 DFT
 ===

@@ -21,16 +21,29 @@ proc read_stage_corners {stage} {
 }
 
 # Functional constraints on a built tree
-# Port budgets then count from the mean arrival at each corner. scan_en is
-# left free, so that the shift paths into SI get their hold repair. The
-# functional budget of scan_in would then fail setup on them, though the
-# shift mode gives them 10 ns, so only their hold is repaired here.
+# Port budgets then count from the mean arrival at each corner. scan_en and
+# scan_in are left free, so that the shift paths into SI get their hold
+# repair. The shift mode gives those paths 10 ns, so only their hold is
+# repaired here.
 proc read_constraints_propagated {} {
   set ::clock_tree_built 1
   read_sdc $::env(SDC_FUNC)
   set_propagated_clock [all_clocks]
-  unset_case_analysis [get_ports scan_en]
+  unset_case_analysis [get_ports {scan_en scan_in*}]
+  set core_scan_in {}
+  for {set chain 0} {$chain < 16} {incr chain} {
+    lappend core_scan_in "scan_in\[$chain\]"
+  }
+  set_input_delay -min 0 {*}[at_mean_arrival clk] [get_ports $core_scan_in]
+  set_input_delay -min 0 {*}[at_mean_arrival pclk] [get_ports {scan_in[16]}]
   set_false_path -setup -from [get_ports scan_in*]
+
+  # The shift mode times rst_n and presetn as ordinary inputs with a hold
+  # check into the first stage of their synchronisers, which the functional
+  # mode leaves out. Both get that check here, so hold repair covers them.
+  unset_path_exceptions -hold -from [get_ports {rst_n presetn}]
+  set_input_delay -min 0 {*}[at_mean_arrival clk] [get_ports rst_n]
+  set_input_delay -min 0 {*}[at_mean_arrival pclk] [get_ports presetn]
 
   # Paths through the T2 advance anchor keep 100 ps of setup slack for the
   # gates that the A1 respin adds, so the flow times them 100 ps short. The

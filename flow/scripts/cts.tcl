@@ -36,6 +36,68 @@ clock_tree_synthesis \
   -sink_clustering_max_diameter 30 \
   -repair_clock_nets
 
+# Long clock nets split
+# The builder clusters the registers of a small gated tree by its own
+# topology, and one leaf of u_drain.macro_clk spread over 86 um, which left
+# 118 ps of slew at its clock pins at TT. Its latency balancing also hung the
+# gate of u_drain.read_beat on a delay buffer that served the index queue's
+# gate 108 um away, which made those registers 75 ps late once routed. A
+# net of the tree whose loads spread over more than 70 um is cut along its
+# longer side into parts of at most 35 um, each driven by a copy of the
+# net's buffer from the same input net.
+set dbu [$block getDbUnitsPerMicron]
+set split_count 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver {}
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal]} {
+      set driver $inst
+    } elseif {[$iterm isInputSignal] && ![string match clkload* [$inst getName]]} {
+      lassign [$inst getLocation] x y
+      lappend sinks [list $iterm $x $y]
+    }
+  }
+  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]] || [llength $sinks] < 2} continue
+  set xs [lsort -integer [lmap sink $sinks {lindex $sink 1}]]
+  set ys [lsort -integer [lmap sink $sinks {lindex $sink 2}]]
+  set width [expr {([lindex $xs end] - [lindex $xs 0]) / double($dbu)}]
+  set height [expr {([lindex $ys end] - [lindex $ys 0]) / double($dbu)}]
+  set span [expr {max($width, $height)}]
+  if {$span <= 70.0} continue
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set sinks [lsort -integer -index $axis $sinks]
+  set parts [expr {min([llength $sinks], int(ceil($span / 35.0)))}]
+  set size [expr {int(ceil([llength $sinks] / double($parts)))}]
+  set input [[$driver findITerm A] getNet]
+  for {set part 0} {$part < $parts} {incr part} {
+    set group [lrange $sinks [expr {$part * $size}] [expr {($part + 1) * $size - 1}]]
+    if {![llength $group]} continue
+    set x [expr {round([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / double([llength $group]))}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 2}]] / double([llength $group]))}]
+    if {$part == 0} {
+      $driver setLocation $x $y
+      continue
+    }
+    set copy [odb::dbInst_create $block [$driver getMaster] [$driver getName]_part$part]
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+    set part_net [odb::dbNet_create $block [$net getName]_part$part]
+    $part_net setSigType CLOCK
+    [$copy findITerm A] connect $input
+    [$copy findITerm Y] connect $part_net
+    foreach sink $group {
+      [lindex $sink 0] disconnect
+      [lindex $sink 0] connect $part_net
+    }
+  }
+  incr split_count
+  puts [format "%s: %d loads over %.1f um in %d parts" [$net getName] [llength $sinks] $span $parts]
+}
+puts "$split_count clock nets split"
+
 # Ungated nets of the clk tree that reach registers
 proc register_leaves {} {
   set block [ord::get_db_block]
@@ -86,7 +148,6 @@ foreach net [register_leaves] {
   lassign [$driver getLocation] x y
   lappend leaves [list $net $x $y]
 }
-set dbu [$block getDbUnitsPerMicron]
 set buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 set macros {}
 foreach iterm $macro_clocks {

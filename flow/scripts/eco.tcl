@@ -23,13 +23,14 @@ set before [cell_states]
 
 # Repair
 # Slew and capacitance first, then setup, then hold with the delay cells
-# that the clock tree and global route stages also use, then setup again
-# for paths that the hold cells lengthened. Margins are small because the
-# extracted slack here equals sign-off's. The global router's incremental
-# mode must be open while the resizer works, which otherwise crashes in the
-# router's callback. Three congestion iterations keep it out of the
-# tracker's congestion, where the default stalled hold repair for twenty
-# minutes.
+# that the clock tree and global route stages also use. The first hold pass
+# may break setup, the next setup pass mends it on the long paths, and the
+# last hold pass fixes what it can without breaking setup. Margins are
+# small because the extracted slack here equals sign-off's. The global
+# router's incremental mode must be open while the resizer works, which
+# otherwise crashes in the router's callback. Three congestion iterations
+# keep it out of the tracker's congestion, where the default stalled hold
+# repair for twenty minutes.
 remove_fillers
 set_global_routing_layer_adjustment M2 0.5
 set_global_routing_layer_adjustment M3 0.35
@@ -39,11 +40,30 @@ repair_design
 repair_timing -setup -setup_margin 2 -verbose
 set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
 unset_dont_use $delay_cells
-repair_timing -hold -hold_margin 3 -max_buffer_percent 5 -verbose
+repair_timing -hold -hold_margin 3 -max_buffer_percent 5 -allow_setup_violations -verbose
 set_dont_use $delay_cells
 repair_timing -setup -setup_margin 2 -verbose
+unset_dont_use $delay_cells
+repair_timing -hold -hold_margin 3 -max_buffer_percent 5 -verbose
+set_dont_use $delay_cells
 connect_supplies
+
+# Legalize new and resized cells only
+# Unchanged cells are locked, so that legalization moves no routed cell and
+# no untouched net loses its wires.
+set after_repair [cell_states]
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  if {![dict exists $before $name] || [dict get $before $name] ne [dict get $after_repair $name]} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 
 # Touched nets lose their wires
 # A net whose cell moved, changed master or is new is routed again. The
@@ -62,6 +82,19 @@ foreach inst [$block getInsts] {
     }
   }
 }
+
+# The nets in the route stage's own markers are routed again as well.
+set markers [open $::env(FLOW_DIR)/reports/route_drc.rpt]
+foreach line [split [read $markers] \n] {
+  if {![string match *srcs:* $line]} continue
+  foreach source [regexp -all -inline {net:\S+} $line] {
+    set net [$block findNet [string range $source 4 end]]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    dict set touched [$net getName] $net
+  }
+}
+close $markers
+
 foreach net [dict values $touched] {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -77,31 +110,26 @@ foreach name [dict keys $after] {
 puts "ECO: $added cells added, [dict size $touched] nets rerouted"
 global_route -end_incremental -allow_congestion -congestion_iterations 3 -congestion_report_file $::env(FLOW_DIR)/reports/eco_congestion.rpt
 
-# One pass (the last iteration is counted from 0) routes the touched nets
-# and takes up what it can of the markers that the route stage left. Each
-# pass over the tracker patch runs for about twenty minutes on one thread.
-# Whatever remains stands in the report.
-detailed_route \
-  -output_drc $::env(FLOW_DIR)/reports/eco_drc.rpt \
-  -droute_end_iter 0 \
-  -verbose 1
+# Every net keeps its guides from the global route, and the detailed router
+# routes each net with a guide again over its old wires (1.43 million
+# markers on the first pass of E3). Untouched nets keep their wires and lose
+# their guides. The clock nets are routed again in full, since checked as
+# old wires their pins broke the non-default spacing to the rails (1,457
+# markers in a trial).
+set cleared 0
+set clock_nets 0
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK" || [$net getNonDefaultRule] ne "NULL"} {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr clock_nets
+  } elseif {![dict exists $touched [$net getName]]} {
+    $net clearGuides
+    incr cleared
+  }
+}
+puts "ECO: $clock_nets clock nets routed again, guides cleared on $cleared nets"
 
-# Fill and supplies
-# Rows of every threshold voltage need their own fillers (DPL-0050).
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
-connect_supplies
-check_placement -verbose
-
-# Final views
-# Written before extraction, which drops the router's patches.
 write_stage eco
-write_db $::env(FLOW_DIR)/final.odb
-write_def $::env(FLOW_DIR)/final.def
-write_verilog $::env(FLOW_DIR)/final.v
-
-# Record
-read_extracted_parasitics $::env(FLOW_DIR)/objects/eco.spef {ss ff}
-report_corners $::env(FLOW_DIR)/reports/eco_timing.txt
-report_checks -path_delay max -group_path_count 20 -format end -scenes ss > $::env(FLOW_DIR)/reports/eco_setup_worst20.txt
-report_checks -path_delay max -fields {slew capacitance fanout} -scenes ss > $::env(FLOW_DIR)/reports/eco_setup_path.txt
-report_checks -path_delay min -group_path_count 20 -format end -scenes ff > $::env(FLOW_DIR)/reports/eco_hold_worst20.txt

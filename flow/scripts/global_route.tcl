@@ -31,33 +31,41 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(FLOW_DIR)/reports/congestion_repair_design.rpt
 
-# Setup, hold, then setup again
+# Setup, hold, setup, hold
 # Setup keeps 30 ps over this estimate, because in R3 the extracted slack
 # after detailed routing was 84 ps below it on the drain's long fanout
 # nets. Routed clock wires move hold by up to 90 ps from the tree stage's
 # estimate. With BUFx2 alone, hold repair here inserted 4,000 buffers and
 # legalization could not place 34 cells beside the west index pins
-# (DPL-0036). The HB delay cells need about a third as many. Legalizing the
-# hold cells moves cells on setup paths, so setup is repaired once more.
-estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 30 -verbose
-connect_supplies
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental
+# (DPL-0036). The HB delay cells need about a third as many.
+# The slot read into u_drain.read_beat has short paths from the slot lines
+# and a long one from the pick, which shared a setup slack of 9 ps in R4,
+# so hold repair stopped 33 ps short there. The first hold pass may break
+# setup, which the next setup pass mends on the long path, and the last
+# hold pass fixes what it can without breaking setup.
+proc legalize_repair {} {
+  connect_supplies
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+}
+
+proc repair_hold {args} {
+  set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
+  unset_dont_use $delay_cells
+  repair_timing -hold -hold_margin 5 -max_buffer_percent 20 -verbose {*}$args
+  set_dont_use $delay_cells
+}
 
 estimate_parasitics -global_routing
-set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
-unset_dont_use $delay_cells
-repair_timing -hold -hold_margin 5 -max_buffer_percent 20 -verbose
-set_dont_use $delay_cells
-connect_supplies
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental
-
-estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 30 -verbose
+legalize_repair
+repair_hold -allow_setup_violations
+legalize_repair
+repair_timing -setup -setup_margin 30 -verbose
+legalize_repair
+repair_hold
 connect_supplies
 global_route -start_incremental
 detailed_placement

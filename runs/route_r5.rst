@@ -1,0 +1,121 @@
+======
+Run R5
+======
+
+R5 is the whole flow from synthesis to GDS, run by ``make`` in ``build/flow``
+on 12 threads, with the fixes that the sign-off run on R4 asked for. Each fix
+was first tried on R4's databases, as recorded below.
+
+What R4 left open, and the fixes
+================================
+
+Functional constraint of ``scan_in``
+------------------------------------
+
+The specification gives the scan ports no functional budget. R4's
+constraints gave ``scan_in`` a 2.0 ns delay in ``func``, which ``sdc``
+rejects and which fails setup at the scan inputs by 1.44 ns, and a false path
+in its place fails ``constrained`` and ``exceptions``. Case analysis holds
+``scan_in`` at 0 in ``func`` instead, as ``scan_en`` is held. The parent
+holds both steady outside shift (integration notes, section Scan). Timing
+checks alone on R4 with that SDC (``signoff run --only
+constrained,exceptions,sdc,slack``, run sdc_try2) passed ``constrained``,
+``exceptions`` and ``sdc``, and the 1.44 ns setup miss was gone. The flow
+frees ``scan_in`` again and gives it a minimum delay, so that hold repair
+still covers the first flop of each chain.
+
+Reset inputs in ``shift``
+-------------------------
+
+The shift mode times ``rst_n`` and ``presetn`` as 2.0 ns inputs with a hold
+check into the first stage of their synchronisers, which the functional mode
+excludes, and the flow repairs only the functional mode. R4 missed it by
+56.1 ps at SS (``rst_n``). The flow's constraints now drop the functional
+hold exception on both and give them a minimum delay from the mean clock
+arrival. On R4 the flow's timer then reads −85.1 ps at SS and −62.3 ps at FF
+on ``rst_n``, more than sign-off's figures, so the repair covers them.
+
+Drain read registers
+--------------------
+
+``u_drain.read_beat`` missed hold by 33.3 ps at FF on its 53 paths from the
+slot lines. Its gated clock arrived 75 ps after theirs on the routed
+database, while the tree stage's estimate had only about 20 ps. The tree
+builder had hung the drain's read gate behind four balancing delay buffers,
+one of which also drove the index queue's input gate at the west edge, so
+that net spanned 108 µm. The short paths from the slot lines share their
+last gates with the long path from the pick register through the slot mux,
+which kept only 9 ps of setup slack at SS, so hold repair stopped short.
+Two changes follow:
+
+- After the tree is built, a clock net whose loads spread over more than
+  70 µm is cut into parts of at most 35 µm, each driven by a copy of its
+  buffer. On R5 this split four nets: two delay nets that again served the
+  index queue's input gate at the west edge together with branches 89 µm
+  east of it, the leaf of ``macro_clk`` (74 µm on R5, 86 µm on R4, where its
+  clock pins had 118.5 ps of slew) and a leaf of ``swizzle_clk`` over
+  126 µm. The drain's read gate now sits behind delay buffers within 30 µm
+  of it.
+- Hold repair at global route and in the ECO first runs with
+  ``-allow_setup_violations``, then setup repair mends the long paths, then a
+  last hold pass fixes what it can without breaking setup. On R4's routed
+  database with sign-off's parasitics, the single pass had stopped
+  at −22.0 ps (E3). With the three passes (E4) it inserted 165 hold cells,
+  the setup pass resized 294 cells to bring setup back from −294.8 ps to
+  +5.3 ps, and hold ended at −7.0 ps on 7 endpoints.
+
+IR drop in the pin channel between banks 4 and 5
+------------------------------------------------
+
+R4's VDD drop reached 23.8 mV (3.40%) at the south end of the channel, with
+15 to 19 mV under the whole macro row. Sign-off takes each register file's
+power from the kit's typical Liberty view, 5.83 mW at the workload, where
+the specification budgets 2.5 mW for a staging bank and 1.5 mW for the index
+queue, so the macro row carries more than twice the current that the budget
+assumes. The feed points are where the parent's M9 crosses the block's M8
+supply straps, so the M8 pitch sets how far the current runs in the lower
+layers. The M8 pitch went from 21.6 to 10.8 µm (153 feed points instead of
+81) and the M7 pitch from 10.8 to 5.4 µm.
+
+The ECO's detailed route
+------------------------
+
+E3 had routed every net again from the guides of its incremental global
+route (1.43 million markers on the first pass). The routed database keeps
+every net's guides, and the detailed router routes each net that has a guide
+again over its old wires. Trials on R4's routed database, each with one
+pass of the router:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Nets with guides
+     - First pass
+   * - E3
+     - every net
+     - 1,431,168 markers, stopped
+   * - E5a (5 nets' wires removed, no repair)
+     - those 5 nets
+     - 1,457 markers in 21 minutes on 12 threads, almost all between the
+       pins of clock nets and the rails on M1 and M2, where the old clock
+       wires were checked against their non-default spacing
+   * - E5b (repair, then the clock nets' non-default rule removed)
+     - touched nets
+     - 2.3 million markers, then a crash in the router's connectivity
+       check, since the clock wires lost the widths and spacings of their
+       rule
+   * - E5c (repair, in a session of its own)
+     - touched nets and clock nets, clock wires kept
+     - 878,675 markers at 30%, stopped: the clock nets were routed again
+       over their own old wires
+   * - E5d (repair, clock wires removed)
+     - touched nets and clock nets
+     - see below
+
+The ECO stage now locks every unchanged cell while it legalizes, so only new
+and resized cells move, also routes again the nets of the route stage's own
+markers, removes the wires of every clock net so that they are routed again
+in full, and clears the guides of every other net. Its detailed route runs
+as a stage of its own (``eco_route``), so that a failed route restarts from
+the repaired database.

@@ -25,14 +25,10 @@ figures: routing, LVS and DRC from 35 router markers left in the write
 tracker, static IR drop on VDD, slack, slew and clock-pin slew. Four checks
 (parasitics, power, constrained, exceptions) found nothing wrong and failed
 only because their rows from R3 were still pending, which are now removed,
-and `sdc` failed because the functional mode gives
-`scan_in` a delay that no port budget of the specification covers. That
-delay also fails setup from `scan_in` by 1.44 ns, since the timer keeps the
-check at the scan inputs. A run of the timing checks alone on R4 with a
-false path from `scan_in` in its place gives the setup figure below, but
-then fails `constrained` (an input without a delay) and `exceptions` (a false
-path that matches nothing), so the committed constraints still carry the
-delay and the item is open.
+and `sdc` failed because the functional mode gave
+`scan_in` a delay that no port budget of the specification covers. The
+functional mode now holds `scan_in` constant instead, which passed
+`constrained`, `exceptions` and `sdc` on R4 (`runs/route_r5.rst`).
 The ECO stage's repair works on R4, but its detailed route diverged (run
 E3), so `make signoff` does not yet reproduce a database that passes. R4 was
 judged from `build/r4`, where its route database was copied and streamed
@@ -104,7 +100,7 @@ check. Other targets:
 | Target | Does |
 |---|---|
 | `make signoff` | the flow from synthesis to GDS where its inputs changed, the whole `signoff` run, then the own checks (hours) |
-| `make synth floorplan pdn scan_swap spares place scan_stitch cts global_route route eco gds` | one flow stage each, restarting from the stage whose inputs changed |
+| `make synth floorplan pdn scan_swap spares place scan_stitch cts global_route route eco eco_route gds` | one flow stage each, restarting from the stage whose inputs changed |
 | `make views` | hand-off views from the final database (see the integration notes) |
 | `make model` | both Murphi models, outside CI (about three minutes) |
 | `make bench` | every bench run under Verilator |
