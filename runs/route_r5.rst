@@ -83,8 +83,8 @@ The ECO's detailed route
 E3 had routed every net again from the guides of its incremental global
 route (1.43 million markers on the first pass). The routed database keeps
 every net's guides, and the detailed router routes each net that has a guide
-again over its old wires. Trials on R4's routed database, each with one
-pass of the router:
+again over its old wires. Trials on R4's routed database, each with the
+router's first pass:
 
 .. list-table::
    :header-rows: 1
@@ -95,7 +95,7 @@ pass of the router:
    * - E3
      - every net
      - 1,431,168 markers, stopped
-   * - E5a (5 nets' wires removed, no repair)
+   * - E5a (5 nets' wires removed, no repair, no extraction)
      - those 5 nets
      - 1,457 markers in 21 minutes on 12 threads, almost all between the
        pins of clock nets and the rails on M1 and M2, where the old clock
@@ -103,19 +103,25 @@ pass of the router:
    * - E5b (repair, then the clock nets' non-default rule removed)
      - touched nets
      - 2.3 million markers, then a crash in the router's connectivity
-       check, since the clock wires lost the widths and spacings of their
-       rule
-   * - E5c (repair, in a session of its own)
+       check
+   * - E5c (repair, detailed route in a session of its own)
      - touched nets and clock nets, clock wires kept
-     - 878,675 markers at 30%, stopped: the clock nets were routed again
-       over their own old wires
+     - 878,675 markers at 30%, stopped
    * - E5d (repair, clock wires removed)
      - touched nets and clock nets
-     - see below
+     - 799,559 markers at 30%, stopped
 
-The ECO stage now locks every unchanged cell while it legalizes, so only new
-and resized cells move, also routes again the nets of the route stage's own
-markers, removes the wires of every clock net so that they are routed again
-in full, and clears the guides of every other net. Its detailed route runs
-as a stage of its own (``eco_route``), so that a failed route restarts from
-the repaired database.
+Every trial with a repair had also extracted the database to time it, as E3
+had. Extraction rewrites the wires in the database: on the first 3,000 nets
+of R4 their wire encodings held 163,015 entries before ``extract_parasitics``
+and 30,539 after, without the router's patches. The route stage writes its
+database before it extracts, but the ECO stage had extracted the database
+that it then went on to route. It now reads the route stage's SPEF instead.
+
+The ECO stage also locks every unchanged cell while it legalizes, so only
+new and resized cells move, routes again the nets of the route stage's own
+markers and every clock net in full (their old wires are removed, which
+avoids E5a's markers), and clears the guides of every other net. Its
+detailed route runs as a stage of its own (``eco_route``), so that a failed
+route restarts from the repaired database. None of this was tried on R4
+before R5, since a second detailed route beside R5's would not fit in memory.

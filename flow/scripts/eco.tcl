@@ -6,8 +6,24 @@ read_constraints_propagated
 set_routing_layers -signal M2-M7 -clock M4-M7
 set block [ord::get_db_block]
 
-# Slack on extracted parasitics
-read_extracted_parasitics $::env(FLOW_DIR)/objects/eco_before.spef {ss ff}
+# Slack on the route stage's extracted parasitics
+# Extracting here would drop the router's patches from the database, and the
+# ECO's detailed route then marked 800,000 violations and more on R4. The
+# annotation is counted as read_extracted_parasitics counts it.
+set spef $::env(FLOW_DIR)/objects/route.spef
+if {![file exists $spef]} {
+  error "no parasitics in $spef"
+}
+foreach corner {ss ff} {
+  read_spef -corner $corner $spef
+}
+with_output_to_variable annotation { report_parasitic_annotation }
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+  error "no parasitic annotation report"
+}
+if {$unannotated > 0.1 * [llength [get_nets *]]} {
+  error "$unannotated nets have no extracted parasitics"
+}
 file mkdir $::env(FLOW_DIR)/reports
 report_corners $::env(FLOW_DIR)/reports/eco_before.txt
 
