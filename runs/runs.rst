@@ -314,6 +314,42 @@ the trend.
      - +177
      - not read
      - not read
+   * - E4
+     - a8b1bc2
+     - 59
+     - the eco stage's repair on R4 with sign-off's SPEF, hold first allowed to break setup, not routed
+     - +5.3 (resizer, SS)
+     - 0
+     - −7.0 FF (resizer)
+     - not run
+     - not run
+     - +165 delay cells
+     - not read
+     - not read
+   * - E5a
+     - e08642e
+     - 59
+     - detailed route of R4 with 5 nets' wires removed and only their guides kept
+     - not read
+     - not read
+     - not read
+     - not run
+     - 1,457 router markers after the first pass
+     - 0
+     - not read
+     - not read
+   * - E5b to E5d
+     - a8b1bc2
+     - 59
+     - eco on R4 with three ways of keeping guides, each on an extracted database, stopped in the first pass
+     - not read
+     - not read
+     - −7.0 FF (resizer)
+     - not read
+     - 799,559 to 2.3 million router markers
+     - +188
+     - not read
+     - not read
 
 Records: ``first_synthesis.rst`` (P4 and S59, the slot count and the
 outline), ``spare_windows.rst`` (P4 and P5, spares in every window),
@@ -322,6 +358,7 @@ outline), ``spare_windows.rst`` (P4 and P5, spares in every window),
 (R1, R2, F1 and the route in two stages) ``tracker_cluster.rst`` (T1 and D50,
 the routing density of the tracker), ``signoff_r3.rst`` (the whole
 sign-off run on R3), ``flow_timing.rst`` (E2, the flow's timing against
-sign-off, the register files' clock buffers) and ``route_r4.rst`` (R4, E3
-and the sign-off run on R4). The picture ``p06_place.png``
+sign-off, the register files' clock buffers), ``route_r4.rst`` (R4, E3
+and the sign-off run on R4) and ``route_r5.rst`` (E4, E5a to E5d, R5 and the
+fixes before it). The picture ``p06_place.png``
 shows P6 with the straps above M4 hidden.

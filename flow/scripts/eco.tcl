@@ -132,6 +132,9 @@ global_route -end_incremental -allow_congestion -congestion_iterations 3 -conges
 # their guides. The clock nets are routed again in full, since checked as
 # old wires their pins broke the non-default spacing to the rails (1,457
 # markers in a trial).
+# The guides that are cleared are kept in a file, for nets that the route
+# must take up after all (eco_route).
+set guide_file [open $::env(FLOW_DIR)/objects/eco_guides.txt w]
 set cleared 0
 set clock_nets 0
 foreach net [$block getNets] {
@@ -142,10 +145,18 @@ foreach net [$block getNets] {
     }
     incr clock_nets
   } elseif {![dict exists $touched [$net getName]]} {
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      set via_layer [$guide getViaLayer]
+      set via_name [expr {$via_layer eq "NULL" ? "-" : [$via_layer getName]}]
+      puts $guide_file [list [$net getName] [[$guide getLayer] getName] $via_name \
+        [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$guide isCongested]]
+    }
     $net clearGuides
     incr cleared
   }
 }
+close $guide_file
 puts "ECO: $clock_nets clock nets routed again, guides cleared on $cleared nets"
 
 write_stage eco

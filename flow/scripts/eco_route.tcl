@@ -8,11 +8,63 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # One pass (the last iteration is counted from 0) over the whole die routes
 # the nets that kept their guides and keeps every other wire. Later passes
 # work only where markers remain.
-file mkdir $::env(FLOW_DIR)/reports
-detailed_route \
-  -output_drc $::env(FLOW_DIR)/reports/eco_drc.rpt \
-  -droute_end_iter 2 \
-  -verbose 1
+# The router can stop with DRT-1231 on a pin beside a new cell that no old
+# wire can reach (R5: an SE pin of scan_en). Such a net loses its wires,
+# gets its guides back from the ECO stage and the route runs again.
+set block [ord::get_db_block]
+set saved_guides [dict create]
+set guide_file [open $::env(FLOW_DIR)/objects/eco_guides.txt]
+while {[gets $guide_file line] >= 0} {
+  dict lappend saved_guides [lindex $line 0] [lrange $line 1 end]
+}
+close $guide_file
+
+file mkdir $::env(FLOW_DIR)/reports $::env(FLOW_DIR)/logs
+set routed 0
+for {set attempt 1} {$attempt <= 6 && !$routed} {incr attempt} {
+  set log $::env(FLOW_DIR)/logs/eco_route_attempt$attempt.log
+  if {![catch {tee -file $log {detailed_route \
+      -output_drc $::env(FLOW_DIR)/reports/eco_drc.rpt \
+      -droute_end_iter 2 \
+      -verbose 1}} message]} {
+    set routed 1
+    break
+  }
+  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [exec cat $log]]
+  if {![llength $pins]} {
+    error "detailed route failed: $message"
+  }
+  set nets [dict create]
+  foreach {match pin} $pins {
+    set slash [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+    dict set nets [$net getName] [list $net $pin]
+  }
+  dict for {name entry} $nets {
+    lassign $entry net pin
+    if {[llength [$net getGuides]]} {
+      error "[$net getName] has its guides and still stops the route at $pin"
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    if {![dict exists $saved_guides [$net getName]]} {
+      error "no saved guides for [$net getName]"
+    }
+    set tech [ord::get_db_tech]
+    foreach guide [dict get $saved_guides [$net getName]] {
+      lassign $guide layer via_layer x0 y0 x1 y1 congested
+      set via [expr {$via_layer eq "-" ? "NULL" : [$tech findLayer $via_layer]}]
+      odb::dbGuide_create $net [$tech findLayer $layer] $via [odb::new_Rect $x0 $y0 $x1 $y1] $congested
+    }
+    puts "ECO route: [$net getName] routed again for $pin"
+  }
+}
+if {!$routed} {
+  error "detailed route stopped on pins without access in every attempt"
+}
 
 # Fill and supplies
 # Rows of every threshold voltage need their own fillers (DPL-0050).
