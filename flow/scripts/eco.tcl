@@ -129,34 +129,25 @@ global_route -end_incremental -allow_congestion -congestion_iterations 3 -conges
 # Every net keeps its guides from the global route, and the detailed router
 # routes each net with a guide again over its old wires (1.43 million
 # markers on the first pass of E3). Untouched nets keep their wires and lose
-# their guides. The clock nets are routed again in full, since checked as
-# old wires their pins broke the non-default spacing to the rails (1,457
-# markers in a trial).
-# The guides that are cleared are kept in a file, for nets that the route
-# must take up after all (eco_route).
+# their guides. The guides are kept in a file, for nets that the route must
+# take up after all (eco_route). Routing the 1,655 clock nets again as well
+# left 8,643 markers after 80% of the first pass on R5, where the route
+# stage had left 38.
 set guide_file [open $::env(FLOW_DIR)/objects/eco_guides.txt w]
 set cleared 0
-set clock_nets 0
 foreach net [$block getNets] {
-  if {[$net getSigType] eq "CLOCK" || [$net getNonDefaultRule] ne "NULL"} {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-    incr clock_nets
-  } elseif {![dict exists $touched [$net getName]]} {
-    foreach guide [$net getGuides] {
-      set box [$guide getBox]
-      set via_layer [$guide getViaLayer]
-      set via_name [expr {$via_layer eq "NULL" ? "-" : [$via_layer getName]}]
-      puts $guide_file [list [$net getName] [[$guide getLayer] getName] $via_name \
-        [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$guide isCongested]]
-    }
-    $net clearGuides
-    incr cleared
+  if {[dict exists $touched [$net getName]]} continue
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    set via_layer [$guide getViaLayer]
+    set via_name [expr {$via_layer eq "NULL" ? "-" : [$via_layer getName]}]
+    puts $guide_file [list [$net getName] [[$guide getLayer] getName] $via_name \
+      [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$guide isCongested]]
   }
+  $net clearGuides
+  incr cleared
 }
 close $guide_file
-puts "ECO: $clock_nets clock nets routed again, guides cleared on $cleared nets"
+puts "ECO: guides cleared on $cleared nets"
 
 write_stage eco

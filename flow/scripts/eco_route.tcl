@@ -6,11 +6,13 @@ read_constraints_propagated
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 # One pass (the last iteration is counted from 0) over the whole die routes
-# the nets that kept their guides and keeps every other wire. Later passes
-# work only where markers remain.
+# the nets that kept their guides and keeps every other wire. It also marks
+# the old wires of clock nets whose pins stand closer to the rails than their
+# non-default spacing (1,457 markers on R4, E5a), which it cannot take up
+# since those nets have no guides, so later passes would only repeat them.
 # The router can stop with DRT-1231 on a pin beside a new cell that no old
-# wire can reach (R5: an SE pin of scan_en). Such a net loses its wires,
-# gets its guides back from the ECO stage and the route runs again.
+# wire can reach (R5: an SE pin on a branch of scan_en). Such a net loses its
+# wires, gets its guides back from the ECO stage and the route runs again.
 set block [ord::get_db_block]
 set saved_guides [dict create]
 set guide_file [open $::env(FLOW_DIR)/objects/eco_guides.txt]
@@ -25,7 +27,7 @@ for {set attempt 1} {$attempt <= 6 && !$routed} {incr attempt} {
   set log $::env(FLOW_DIR)/logs/eco_route_attempt$attempt.log
   if {![catch {tee -file $log {detailed_route \
       -output_drc $::env(FLOW_DIR)/reports/eco_drc.rpt \
-      -droute_end_iter 2 \
+      -droute_end_iter 0 \
       -verbose 1}} message]} {
     set routed 1
     break
