@@ -125,3 +125,136 @@ avoids E5a's markers), and clears the guides of every other net. Its
 detailed route runs as a stage of its own (``eco_route``), so that a failed
 route restarts from the repaired database. None of this was tried on R4
 before R5, since a second detailed route beside R5's would not fit in memory.
+
+Stages
+======
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup SS (ps)
+     - Hold SS (ps)
+     - Hold FF (ps)
+     - Notes
+   * - placement
+     -
+     -
+     -
+     - starting utilization 48.5% (6,820.6 µm² on 14,057.1 µm² of rows)
+   * - clock tree
+     - −6.7 (1 endpoint)
+     - +18.9
+     - +7.3
+     - four clock nets split; hold repair added 6.4% to the cell area
+   * - global route
+     - +20.8
+     - +17.2
+     - +5.0
+     - no overflow (M2 58.8%, M7 10.6% of their tracks)
+   * - detailed route, extracted
+     - −38.3 (TNS −77.4)
+     - +16.3
+     - −3.3 (TNS −6.0)
+     - 38 router markers, all in the tracker (x 80 to 110 µm, y 50 to 70 µm)
+
+R4 at global route had kept a hold miss of −23.8 ps at FF on the drain's
+read registers. With the split clock nets and the hold pass that may break
+setup, R5 entered detailed routing with hold met at both corners. The router
+ran six passes in 2 hours 11 minutes on 12 threads and left about as many
+violations as R4 after each pass:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+   * - R4
+     - 21,441
+     - 4,256
+     - 3,364
+     - 420
+     - 155
+     - 35
+   * - R5
+     - 21,625
+     - 4,096
+     - 3,272
+     - 397
+     - 108
+     - 38
+
+The ECO on R5 (E6)
+==================
+
+The repair on R5 read the route stage's SPEF (setup −38.3 ps at SS, hold
+−3.3 ps at FF) and ended with setup +4.0 ps and hold +3.0 ps in the resizer,
+after 24 slew repairs, with 22 cells added and 128 nets to route again,
+among them the nets of the route stage's 38 markers. Its detailed route has
+not finished a run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - What the router did
+   * - clock nets routed again in full
+     - DRT-1231 on ``u_write_tracker.g_slot[3].row1[3]/SE``, a pin beside a
+       new cell on a branch of ``scan_en``; with that net routed again, 8,643
+       markers after 80% of the first pass, stopped. The route stage had left
+       38.
+   * - clock nets keep their old wires
+     - the same DRT-1231, then the first pass ended with 3,194 markers, and
+       the script stopped because ``tee`` ran the router's command without
+       substituting the report's path (ODB-0269)
+   * - the same, the command built before ``tee``
+     - running on 4 threads when this record was written
+
+Sign-off on R5 without its ECO
+==============================
+
+R5's route database was copied to ``build/r5``, its DEF and netlist written
+and its GDS streamed by hand, and ``signoff run signoff/cupola_ssu.toml -D
+flow=build/r5 -j 10 --record`` judged it. Against R4, the shift-mode hold
+miss on ``rst_n`` and the hold miss on ``read_beat`` are gone, and the
+remaining setup miss lies on the pick register's path into the staging read
+address.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - R4
+     - R5
+   * - setup, SS
+     - −27.0 ps (−1.44 ns from ``scan_in``)
+     - −38.3 ps, 6 endpoints
+   * - hold
+     - −33.3 ps FF (53), −56.1 ps SS shift (2)
+     - −3.3 ps FF (5 scan links)
+   * - IR drop, VDD and VSS
+     - 23.8 mV (3.40%), 16.6 mV
+     - 9.51 mV (1.36%), 8.34 mV (1.19%)
+   * - slew over 0.32 ns at SS
+     - 65 pins
+     - 75 pins
+   * - router check, DRC, LVS
+     - 35 markers, 1 DRC marker, 2 shorts
+     - 13 markers, 4 DRC markers (M4.AUX.3), 6 shorts, all in the tracker
+   * - ``sdc``, ``constrained``, ``exceptions``
+     - ``sdc`` failed on the ``scan_in`` delay
+     - pass on R4's timing-only run and on R5's placed database
+       (``signoff --early``)
+
+The denser M8 straps took the drop on VDD from 3.40% to 1.36%, with the
+register files' Liberty power, more than twice the specification's budget.
+Bench, coverage, mutants, gate-level simulation, equivalence, crossings,
+power, placement and grid passed. The clock check (clock-pin slew and port
+skew) and the goals had not finished when this record was written, and the
+run was stopped there, so it wrote no row to ``signoff.csv``. The own
+checks were not run on R5.

@@ -350,6 +350,30 @@ the trend.
      - +188
      - not read
      - not read
+   * - R5
+     - a8b1bc2
+     - 59
+     - whole flow to detailed route, stopped after iteration 5; judged by sign-off without its ECO
+     - −38.3 (sign-off, SS)
+     - −77.4
+     - −3.3 FF
+     - 0
+     - 38 router markers
+     - not read
+     - not read
+     - not read
+   * - E6
+     - aa6b98f
+     - 59
+     - eco on R5, detailed route stopped by DRT-1231 and then by the script after one pass
+     - +4.0 (resizer, SS)
+     - 0
+     - +3.0 (resizer)
+     - not read
+     - 3,194 router markers after the first pass
+     - +22
+     - not read
+     - not read
 
 Records: ``first_synthesis.rst`` (P4 and S59, the slot count and the
 outline), ``spare_windows.rst`` (P4 and P5, spares in every window),
@@ -359,6 +383,6 @@ outline), ``spare_windows.rst`` (P4 and P5, spares in every window),
 the routing density of the tracker), ``signoff_r3.rst`` (the whole
 sign-off run on R3), ``flow_timing.rst`` (E2, the flow's timing against
 sign-off, the register files' clock buffers), ``route_r4.rst`` (R4, E3
-and the sign-off run on R4) and ``route_r5.rst`` (E4, E5a to E5d, R5 and the
-fixes before it). The picture ``p06_place.png``
+and the sign-off run on R4) and ``route_r5.rst`` (E4, E5a to E5d, R5, E6 and the
+fixes before R5). The picture ``p06_place.png``
 shows P6 with the straps above M4 hidden.

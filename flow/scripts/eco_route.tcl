@@ -25,10 +25,10 @@ file mkdir $::env(FLOW_DIR)/reports $::env(FLOW_DIR)/logs
 set routed 0
 for {set attempt 1} {$attempt <= 6 && !$routed} {incr attempt} {
   set log $::env(FLOW_DIR)/logs/eco_route_attempt$attempt.log
-  if {![catch {tee -file $log {detailed_route \
-      -output_drc $::env(FLOW_DIR)/reports/eco_drc.rpt \
-      -droute_end_iter 0 \
-      -verbose 1}} message]} {
+  # tee runs its command without substitution, so the command is built here.
+  set route [list detailed_route -output_drc $::env(FLOW_DIR)/reports/eco_drc.rpt \
+    -droute_end_iter 0 -verbose 1]
+  if {![catch {tee -file $log $route} message]} {
     set routed 1
     break
   }

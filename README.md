@@ -10,7 +10,7 @@ macros (eight staging banks and the index queue) and a 59-slot write tracker.
 
 ![Routed layout of run R4, M4 to M7](runs/r4_layout.png)
 
-Run R4 (flow of commit 9e0aa44), detailed routing stopped after six
+Run R4 (flow of commit 9e0aa44, the last run drawn), detailed routing stopped after six
 iterations, with only the M4 to M7 wiring drawn. M7 (the upright strokes)
 gathers over the write tracker in the middle of the band, and the nine
 register files stand in one row along the south edge.
@@ -18,51 +18,58 @@ register files stand in one row along the south edge.
 ## Status
 
 The RTL is frozen (`runs/rtl_freeze.rst`). The design is **not signed off**.
-The last whole `signoff` run judged the routed database of R4 without its
-ECO and ended in `SIGNOFF FAIL` with 16 checks passed (`runs/route_r4.rst`).
-Of the rest, seven are misses that stand in `signoff/pending` with their
-figures: routing, LVS and DRC from 35 router markers left in the write
-tracker, static IR drop on VDD, slack, slew and clock-pin slew. Four checks
-(parasitics, power, constrained, exceptions) found nothing wrong and failed
-only because their rows from R3 were still pending, which are now removed,
-and `sdc` failed because the functional mode gave
-`scan_in` a delay that no port budget of the specification covers. The
-functional mode now holds `scan_in` constant instead, which passed
-`constrained`, `exceptions` and `sdc` on R4 (`runs/route_r5.rst`).
-The ECO stage's repair works on R4, but its detailed route diverged (run
-E3), so `make signoff` does not yet reproduce a database that passes. R4 was
-judged from `build/r4`, where its route database was copied and streamed
-by hand.
+The last whole `signoff` run judged the routed database of R5 without its
+ECO (`runs/route_r5.rst`), because the ECO stage's detailed route has not
+yet finished a run. R5 is the whole flow of commit a8b1bc2 to detailed
+routing, with the fixes that the sign-off run on R4 asked for: `scan_in`
+held constant in the functional mode, hold repair of the reset inputs for
+the shift mode, long clock nets split after the tree is built, hold repair
+that may first break setup, and M8 and M7 straps at half their former pitch.
+Against R4, the `sdc` item and the shift-mode hold miss on `rst_n` are gone
+and the drain's read registers meet hold. What the run left open stands in
+`signoff/pending` with its figures.
+
+The ECO stage had extracted the routed database to time it, which rewrote
+its wires, so every ECO route trial on R4 diverged (E3, E5b to E5d). It now
+reads the route stage's SPEF. On R5 its repair takes up the setup, hold and
+slew misses in the resizer, but its detailed route (the stage `eco_route`)
+has not finished a run: it stops on a pin without access (DRT-1231), which
+the stage now handles by routing that net again, and its one complete pass
+left 3,194 markers before a mistake in the script stopped it. `make
+signoff` therefore does not yet reproduce a signed-off database, and R5 was
+judged from `build/r5`, where its route database was copied and streamed by
+hand.
 
 | Target (the specification's) | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 0.943 ns, setup slack ≥ 0 | −27.0 ps (4 T1 compare endpoints), no ECO; −1.44 ns from `scan_in` with the committed constraints | R4, timing checks with a false path from `scan_in`; R4, sign-off |
-| Hold | slack ≥ 0 | −33.3 ps FF in `func` (53 endpoints), −56.1 ps SS in `shift` (2) | R4, sign-off |
-| Port registers within 5% of the mean clock arrival | 47.15 ps | 44.2 ps | R4, sign-off |
-| Clock-pin slew at TT | 60 ps | 118.5 ps on 83 of 9,250 pins | R4, sign-off |
+| Core clock at SS, 0.63 V, 100 C | 0.943 ns, setup slack ≥ 0 | −38.3 ps (6 endpoints, `read_slot` into `bank_read_row`), no ECO | R5, sign-off |
+| Hold | slack ≥ 0 | −3.3 ps FF in `func` and `shift` (5 scan links), no ECO | R5, sign-off |
+| Port registers within 5% of the mean clock arrival | 47.15 ps | not finished when this was written (R4: 44.2 ps) | R5, sign-off |
+| Clock-pin slew at TT | 60 ps | not finished when this was written (R4: 118.5 ps on 83 of 9,250 pins) | R5, sign-off |
 | Placed standard cells (taps aside) | about 50,000 | 52,019 | R4 |
-| Starting utilization | 48% | 47.7% computed, 48.5% placed | R4 |
+| Starting utilization | 48% | 47.7% computed, 48.5% placed | R5 |
 | Final utilization | | 58.0% | R4 |
 | Die (fixed at RTL freeze) | W = 2H | 189.072 × 94.536 µm, 17,874.1 µm² | F1 |
 | SLVT share of cells | at most 28% | 9.58% | R4 |
 | Spare cells | 2 to 3% of cell area, a set in every 25 µm window | 32 of 32 windows | R4 |
 | Setup slack left for the A1 gates (T2 advance, STATUS read) | 100 ps | 153.5 ps, 2,572.2 ps | R4, extracted |
-| Index to first beat | at most 16 cycles | 12 | bench `latency`, R4 sign-off |
-| Sustained rate at R = SLOTS − 11 | at least 1,000 rows per 1,000 cycles | 1,000 | bench `workload`, R4 sign-off |
-| Coverage, mutants, bench on RTL and netlists | sign-off bars | pass | R4, sign-off |
-| Equivalence, crossings, structure | sign-off bars | pass | R4, sign-off |
-| Static IR drop per rail | at most 3% (21.0 mV) | VDD 23.8 mV (3.40%), VSS 16.6 mV (2.38%), an estimate | R4, sign-off |
-| DRC, LVS, routing | clean | 1 DRC marker in 38 of 190 windows, 2 shorts, 35 router markers | R4, sign-off |
+| Index to first beat | at most 16 cycles | 12 | bench `latency`, R5 sign-off |
+| Sustained rate at R = SLOTS − 11 | at least 1,000 rows per 1,000 cycles | 1,000 | bench `workload`, R5 sign-off |
+| Coverage, mutants, bench on RTL and netlists | sign-off bars | pass | R5, sign-off |
+| Equivalence, crossings, structure | sign-off bars | pass | R5, sign-off |
+| Static IR drop per rail | at most 3% (21.0 mV) | VDD 9.51 mV (1.36%), VSS 8.34 mV (1.19%), an estimate | R5, sign-off |
+| DRC, LVS, routing | clean | 4 DRC markers (M4.AUX.3), 6 LVS shorts, 13 markers of sign-off's router check (38 left by the router) | R5, sign-off |
 
-The own checks run on R4 pass: floorplan, four-state reset check on `final.v`,
-scan shift through all 17 chains, A1 readiness and slack, SLVT share and
-spares. The drop map of the macro row (`runs/ir_macro_row.png`) puts the VDD
-hot spot in the pin channel between banks 4 and 5. The run table and a
-record of each run that decided something are in `runs/`. Figures that rest
-on the register files' typical-only views and behavioural models are
-estimates. The next runs must make the ECO's detailed route converge, give
-the channel between banks 4 and 5 more supply, and balance the drain's
-gated read clock against the slot tables' line clocks.
+The own checks (floorplan, four-state reset check, scan shift through all
+17 chains, A1 readiness and slack, SLVT share and spares) last passed on R4
+and were not run on R5. The figures marked R4 were not measured again on R5.
+The run table and a record of each run that decided something are in
+`runs/`. Figures that rest on the register files' typical-only views and
+behavioural models are estimates. Sign-off takes each register file's power
+from the kit's typical Liberty view, 5.83 mW at the workload, where the
+specification budgets 2.5 mW for a staging bank and 1.5 mW for the index
+queue, so its IR drop is judged at more than twice the budgeted macro
+current.
 
 ## Layout of the repository
 
