@@ -60,8 +60,8 @@ the parent could use. A parent wire on M8 would also couple onto our M7
 signals, which the block's own parasitics don't include. So the parent
 routes nothing over the block below M9, and M9 stays free for its supply.
 
-The GDS target runs the flow's own ``gds`` target with the ``eco_route`` stage
-taken as up to date. It stops when ``eco_route.odb`` or ``final.def`` is missing
+The GDS target runs the flow's own ``gds`` target with the ``eco2_route`` stage
+taken as up to date. It stops when ``eco2_route.odb`` or ``final.def`` is missing
 rather than run that stage, and it writes ``final.gds`` into ``FLOW_DIR``.
 
 Each Liberty view is written in an OpenROAD session of its own, with only

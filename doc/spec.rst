@@ -446,6 +446,15 @@ routed. After the tree is built, a net of the tree whose loads spread over
 more than 70 µm is therefore cut into parts of at most 35 µm, each driven by
 a copy of the net's buffer from the same input net.
 
+The builder also balances the gated subtrees only coarsely against the
+ungated register tree. In R5 the west input registers behind the tile write
+gate were clocked about 40 ps before the median of all port registers and
+the ungated port registers up to 43 ps after it, while every port register
+must stay within 5% of the period (47.15 ps) of the mean. The timing ECO
+therefore delays each clock gate whose port registers arrive more than
+10 ps before that median, with a buffer ahead of its clock pin, one at a
+time and at most four. On R5 it delayed six gates with nine buffers.
+
 Hold repair after the tree and after global routing may use the kit's HB
 delay cells, which the platform otherwise keeps out of mapping. They need
 about a third as many cells as buffers for the same repair.

@@ -13,7 +13,7 @@ views_db = $(abspath $(FLOW_DIR))/final.odb
 views_corners = ss ff
 
 # The flow stage that writes final.odb and final.def
-views_final_stage = eco_route
+views_final_stage = eco2_route
 
 # Each corner's session loads that corner's views alone.
 views_libs_ss = $(slow_libs)

@@ -1,16 +1,27 @@
-# Timing ECO on the routed database and the final views
+# Timing ECO on the routed database
+# The first round starts from the route stage. The second round (eco2)
+# sets these names before it sources this script.
+if {![info exists eco_stage]} {
+  set eco_source route
+  set eco_spef route.spef
+  set eco_markers route_drc.rpt
+  set eco_stage eco
+  set eco_clock_step 1
+}
+
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] corners.tcl]
-read_stage_corners route
+read_stage_corners $eco_source
 read_constraints_propagated
 set_routing_layers -signal M2-M7 -clock M4-M7
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 
 # Slack on the route stage's extracted parasitics
 # Extracting here would drop the router's patches from the database, and the
 # ECO's detailed route then marked 800,000 violations and more on R4. The
 # annotation is counted as read_extracted_parasitics counts it.
-set spef $::env(FLOW_DIR)/objects/route.spef
+set spef $::env(FLOW_DIR)/objects/$eco_spef
 if {![file exists $spef]} {
   error "no parasitics in $spef"
 }
@@ -25,7 +36,7 @@ if {$unannotated > 0.1 * [llength [get_nets *]]} {
   error "$unannotated nets have no extracted parasitics"
 }
 file mkdir $::env(FLOW_DIR)/reports
-report_corners $::env(FLOW_DIR)/reports/eco_before.txt
+report_corners $::env(FLOW_DIR)/reports/${eco_stage}_before.txt
 
 # Cell positions and masters before repair
 proc cell_states {} {
@@ -53,6 +64,170 @@ set_global_routing_layer_adjustment M3 0.35
 set_global_routing_layer_adjustment M4-M7 0.1
 global_route -start_incremental -allow_congestion -congestion_iterations 3
 repair_design
+
+# Port register clocks
+# The tree builder balances the gated subtrees coarsely. On R5 the west
+# input registers behind u_tile_write's gate were clocked 334 to 351 ps
+# after the edge at SS, the east output registers 385 to 393 ps and the
+# ungated port registers up to 426 ps, so 493 of the 1,881 port registers
+# stood more than 5% of the period from the mean. A gate whose port
+# registers arrive more than 10 ps before the median of all port registers
+# gets a buffer ahead of its clock pin, up to four in turn.
+# The second round leaves the gates as the first round set them.
+proc clock_gate_of {pin} {
+  set block [ord::get_db_block]
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  while {$net ne "NULL"} {
+    set driver {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return {}
+    }
+    if {[is_clock_gate [$driver getMaster]]} {
+      return $driver
+    }
+    if {![string match BUF* [[$driver getMaster] getName]]} {
+      return {}
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return {}
+}
+
+if {$eco_clock_step} {
+  set port_inputs {}
+  foreach port [all_inputs -no_clocks] {
+    if {![string match scan_* [get_full_name $port]] && [get_full_name $port] ni {rst_n presetn}} {
+      lappend port_inputs $port
+    }
+  }
+  set port_registers [dict create]
+  foreach path [find_timing_paths -from $port_inputs -path_delay max -group_path_count 20000 -endpoint_path_count 1] {
+    dict set port_registers [get_full_name [get_cells -of_objects [get_property $path endpoint]]] 1
+  }
+  foreach path [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 20000 -endpoint_path_count 1] {
+    set start [get_property $path startpoint]
+    if {![get_property $start is_port]} {
+      dict set port_registers [get_full_name [get_cells -of_objects $start]] 1
+    }
+  }
+  set port_clock_pins {}
+  foreach name [dict keys $port_registers] {
+    set pin [get_pins -quiet $name/CLK]
+    if {[llength $pin] && [get_full_name [get_property $pin clocks]] eq "clk"} {
+      lappend port_clock_pins [list $pin [clock_gate_of $pin]]
+    }
+  }
+
+  set clock_delays 0
+  for {set round 0} {$round < 4} {incr round} {
+    set arrivals [lsort -real [lmap entry $port_clock_pins {get_property [lindex $entry 0] arrival_max_rise}]]
+    set median [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+    set groups [dict create]
+    foreach entry $port_clock_pins {
+      lassign $entry pin gate
+      if {$gate ne ""} {
+        dict lappend groups [$gate getName] [get_property $pin arrival_max_rise]
+      }
+    }
+    set early {}
+    dict for {gate values} $groups {
+      set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+      if {$mean < $median - 10.0} {
+        lappend early $gate
+        puts [format "ECO: %s port registers at %.1f ps, median %.1f ps" $gate $mean $median]
+      }
+    }
+    if {![llength $early]} break
+    foreach gate $early {
+      set inst [$block findInst $gate]
+      lassign [$inst getLocation] x y
+      insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -load_pins [get_pins [$inst getName]/CLK] \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name eco_clock_delay_$clock_delays -net_name eco_clock_delay_net_$clock_delays
+      [[$inst findITerm CLK] getNet] setSigType CLOCK
+      incr clock_delays
+    }
+  }
+  puts "ECO: $clock_delays clock delay buffers"
+}
+
+# Slew on the extracted wires
+# repair_design judges slew by its own wire estimate, and on R5's extracted
+# wires it left 47 pins over the limit, most on one select net of 38 loads
+# spread over 55 um (0.39 ns at every corner, so the wire sets it). Each net
+# with a pin above 90% of its limit gets buffers here: one for every 25 um
+# of its loads' spread, each at the centre of its part, or a single one
+# beside the driver where the loads stand close together. The kit's limit is
+# 320 ps on every pin, and a design limit of 288 ps lists the pins above 90%
+# of it.
+proc slew_nets {} {
+  with_output_to_variable report { report_check_types -max_slew -violators -digits 4 }
+  set nets [dict create]
+  foreach line [split $report \n] {
+    if {[regexp {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+} $line -> pin]} {
+      dict set nets [get_full_name [get_nets -of_objects [get_pins $pin]]] 1
+    }
+  }
+  return [dict keys $nets]
+}
+
+set slew_buffers 0
+set_max_transition 288 [current_design]
+set slew_list [slew_nets]
+set_max_transition 320 [current_design]
+foreach name $slew_list {
+  set net [get_nets $name]
+  if {[[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} {
+    puts "ECO: clock net $name left to the tree"
+    continue
+  }
+  set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+  if {[llength $driver] != 1} {
+    puts "ECO: $name has no single driving cell pin, left to repair_design"
+    continue
+  }
+  set sinks {}
+  foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+    lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+    lappend sinks [list $pin [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  }
+  if {![llength $sinks]} continue
+  set xs [lsort -real [lmap sink $sinks {lindex $sink 1}]]
+  set ys [lsort -real [lmap sink $sinks {lindex $sink 2}]]
+  set width [expr {[lindex $xs end] - [lindex $xs 0]}]
+  set height [expr {[lindex $ys end] - [lindex $ys 0]}]
+  set span [expr {max($width, $height)}]
+  if {$span <= 25.0} {
+    lassign [[[sta::sta_to_db_pin $driver] getInst] getLocation] x y
+    set groups [list [list [lmap sink $sinks {lindex $sink 0}] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]]
+  } else {
+    set axis [expr {$width >= $height ? 1 : 2}]
+    set sinks [lsort -real -index $axis $sinks]
+    set parts [expr {int(ceil($span / 25.0))}]
+    set size [expr {int(ceil([llength $sinks] / double($parts)))}]
+    set groups {}
+    for {set first 0} {$first < [llength $sinks]} {incr first $size} {
+      set part [lrange $sinks $first [expr {$first + $size - 1}]]
+      set x [expr {[tcl::mathop::+ {*}[lmap sink $part {lindex $sink 1}]] / [llength $part]}]
+      set y [expr {[tcl::mathop::+ {*}[lmap sink $part {lindex $sink 2}]] / [llength $part]}]
+      lappend groups [list [lmap sink $part {lindex $sink 0}] $x $y]
+    }
+  }
+  foreach group $groups {
+    lassign $group pins x y
+    insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -load_pins $pins -location [list $x $y] \
+      -buffer_name ${eco_stage}_slew_buffer_$slew_buffers -net_name ${eco_stage}_slew_net_$slew_buffers
+    incr slew_buffers
+  }
+  puts [format "ECO: %s, %d loads over %.1f um, %d buffers" $name [llength $sinks] $span [llength $groups]]
+}
+puts "ECO: $slew_buffers buffers for slew"
+
 repair_timing -setup -setup_margin 2 -verbose
 set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
 unset_dont_use $delay_cells
@@ -100,7 +275,7 @@ foreach inst [$block getInsts] {
 }
 
 # The nets in the route stage's own markers are routed again as well.
-set markers [open $::env(FLOW_DIR)/reports/route_drc.rpt]
+set markers [open $::env(FLOW_DIR)/reports/$eco_markers]
 foreach line [split [read $markers] \n] {
   if {![string match *srcs:* $line]} continue
   foreach source [regexp -all -inline {net:\S+} $line] {
@@ -133,7 +308,7 @@ global_route -end_incremental -allow_congestion -congestion_iterations 3 -conges
 # take up after all (eco_route). Routing the 1,655 clock nets again as well
 # left 8,643 markers after 80% of the first pass on R5, where the route
 # stage had left 38.
-set guide_file [open $::env(FLOW_DIR)/objects/eco_guides.txt w]
+set guide_file [open $::env(FLOW_DIR)/objects/${eco_stage}_guides.txt w]
 set cleared 0
 foreach net [$block getNets] {
   if {[dict exists $touched [$net getName]]} continue
@@ -150,4 +325,4 @@ foreach net [$block getNets] {
 close $guide_file
 puts "ECO: guides cleared on $cleared nets"
 
-write_stage eco
+write_stage $eco_stage

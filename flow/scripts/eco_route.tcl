@@ -1,33 +1,49 @@
-# Detailed route of the ECO, fill and the final views
+# Detailed route of an ECO round, fill and the final views
+# The second round (eco2_route) names its ECO stage before it sources this.
+if {![info exists eco_stage]} {
+  set eco_stage eco
+}
+
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] corners.tcl]
-read_stage_corners eco
+read_stage_corners $eco_stage
 read_constraints_propagated
 set_routing_layers -signal M2-M7 -clock M4-M7
 
-# One pass (the last iteration is counted from 0) over the whole die routes
-# the nets that kept their guides and keeps every other wire. It also marks
-# the old wires of clock nets whose pins stand closer to the rails than their
-# non-default spacing (1,457 markers on R4, E5a), which it cannot take up
-# since those nets have no guides, so later passes would only repeat them.
-# The router can stop with DRT-1231 on a pin beside a new cell that no old
-# wire can reach (R5: an SE pin on a branch of scan_en). Such a net loses its
-# wires, gets its guides back from the ECO stage and the route runs again.
+# The router routes the nets that kept their guides and keeps every other
+# wire. It can stop with DRT-1231 on a pin beside a new cell that no old
+# wire can reach (R5: an SE pin on a branch of scan_en). Such a net loses
+# its wires, gets its guides back from the ECO stage and the route runs
+# again.
 set block [ord::get_db_block]
 set saved_guides [dict create]
-set guide_file [open $::env(FLOW_DIR)/objects/eco_guides.txt]
+set guide_file [open $::env(FLOW_DIR)/objects/${eco_stage}_guides.txt]
 while {[gets $guide_file line] >= 0} {
   dict lappend saved_guides [lindex $line 0] [lrange $line 1 end]
 }
 close $guide_file
 
+# Clock nets without their non-default rule
+# Clock nets keep their old wires and have no guides. Under the rule's
+# double spacing the router marked their old wires beside every rail pin
+# (about 1,700 markers on R5) and could take none of them up, and its first
+# pass took 22 minutes. The rule served the route stage only. Without it
+# the kept wires are checked against the technology's spacing, as sign-off
+# checks them, and on R5's ECO the first pass took 7 minutes for 1,486
+# markers, and three more passes left 3 (E8).
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+  }
+}
+
 file mkdir $::env(FLOW_DIR)/reports $::env(FLOW_DIR)/logs
 set routed 0
 for {set attempt 1} {$attempt <= 6 && !$routed} {incr attempt} {
-  set log $::env(FLOW_DIR)/logs/eco_route_attempt$attempt.log
+  set log $::env(FLOW_DIR)/logs/${eco_stage}_route_attempt$attempt.log
   # tee runs its command without substitution, so the command is built here.
-  set route [list detailed_route -output_drc $::env(FLOW_DIR)/reports/eco_drc.rpt \
-    -droute_end_iter 0 -verbose 1]
+  set route [list detailed_route -output_drc $::env(FLOW_DIR)/reports/${eco_stage}_drc.rpt \
+    -droute_end_iter 7 -verbose 1]
   if {![catch {tee -file $log $route} message]} {
     set routed 1
     break
@@ -76,14 +92,14 @@ check_placement -verbose
 
 # Final views
 # Written before extraction, which drops the router's patches.
-write_stage eco_route
+write_stage ${eco_stage}_route
 write_db $::env(FLOW_DIR)/final.odb
 write_def $::env(FLOW_DIR)/final.def
 write_verilog $::env(FLOW_DIR)/final.v
 
 # Record
-read_extracted_parasitics $::env(FLOW_DIR)/objects/eco.spef {ss ff}
-report_corners $::env(FLOW_DIR)/reports/eco_timing.txt
-report_checks -path_delay max -group_path_count 20 -format end -scenes ss > $::env(FLOW_DIR)/reports/eco_setup_worst20.txt
-report_checks -path_delay max -fields {slew capacitance fanout} -scenes ss > $::env(FLOW_DIR)/reports/eco_setup_path.txt
-report_checks -path_delay min -group_path_count 20 -format end -scenes ff > $::env(FLOW_DIR)/reports/eco_hold_worst20.txt
+read_extracted_parasitics $::env(FLOW_DIR)/objects/${eco_stage}.spef {ss ff}
+report_corners $::env(FLOW_DIR)/reports/${eco_stage}_timing.txt
+report_checks -path_delay max -group_path_count 20 -format end -scenes ss > $::env(FLOW_DIR)/reports/${eco_stage}_setup_worst20.txt
+report_checks -path_delay max -fields {slew capacitance fanout} -scenes ss > $::env(FLOW_DIR)/reports/${eco_stage}_setup_path.txt
+report_checks -path_delay min -group_path_count 20 -format end -scenes ff > $::env(FLOW_DIR)/reports/${eco_stage}_hold_worst20.txt
