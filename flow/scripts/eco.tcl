@@ -58,6 +58,34 @@ set before [cell_states]
 # otherwise crashes in the router's callback. Three congestion iterations
 # keep it out of the tracker's congestion, where the default stalled hold
 # repair for twenty minutes.
+# Guides of the previous round
+# The previous round's guides, those left in the database and those that
+# it saved, stand in for nets that the incremental global route leaves
+# without guides (see below).
+proc guide_records {net} {
+  set records {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    set via_layer [$guide getViaLayer]
+    lappend records [list [[$guide getLayer] getName] [expr {$via_layer eq "NULL" ? "-" : [$via_layer getName]}] \
+      [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$guide isCongested]]
+  }
+  return $records
+}
+set previous_guides [dict create]
+if {$eco_source ne "route"} {
+  foreach net [$block getNets] {
+    if {[llength [$net getGuides]]} {
+      dict set previous_guides [$net getName] [guide_records $net]
+    }
+  }
+  set guide_file [open $::env(FLOW_DIR)/objects/[string map {_route {}} $eco_source]_guides.txt]
+  while {[gets $guide_file line] >= 0} {
+    dict lappend previous_guides [lindex $line 0] [lrange $line 1 end]
+  }
+  close $guide_file
+}
+
 remove_fillers
 set_global_routing_layer_adjustment M2 0.5
 set_global_routing_layer_adjustment M3 0.35
@@ -259,11 +287,32 @@ foreach inst $locked {
 # Touched nets lose their wires
 # A net whose cell moved, changed master or is new is routed again. The
 # router keeps every other wire.
+# In the first round the incremental global route gives every net new
+# guides. In the second it gives guides only to the nets that it saw
+# change, and a cell swapped to another threshold voltage is not such a
+# change: in E11 the 33 nets of 11 swapped cells lost their wires and got
+# no guides, and sign-off found them open. Reconnecting a pin of each such
+# net did not mark it either (E13). The threshold voltage variants of a
+# cell have the same pins, so from the second round on a swapped cell that
+# stayed in place keeps its nets' wires. Nets at ports and under markers
+# were still left without guides (10 in E13). They take the previous
+# round's guides, and a touched net without any stops the stage.
+proc same_footprint {state_before state_after} {
+  lassign $state_before x0 y0 master0
+  lassign $state_after x1 y1 master1
+  set pattern {_ASAP7_75t_(L|R|SL)$}
+  return [expr {$x0 == $x1 && $y0 == $y1 && [regsub $pattern $master0 {}] eq [regsub $pattern $master1 {}]}]
+}
+
 set after [cell_states]
 set touched {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name] && [dict get $before $name] eq [dict get $after $name]} {
+    continue
+  }
+  if {$eco_source ne "route" && [dict exists $before $name]
+      && [same_footprint [dict get $before $name] [dict get $after $name]]} {
     continue
   }
   foreach iterm [$inst getITerms] {
@@ -286,12 +335,6 @@ foreach line [split [read $markers] \n] {
 }
 close $markers
 
-foreach net [dict values $touched] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
 set added 0
 foreach name [dict keys $after] {
   if {![dict exists $before $name]} {
@@ -300,6 +343,32 @@ foreach name [dict keys $after] {
 }
 puts "ECO: $added cells added, [dict size $touched] nets rerouted"
 global_route -end_incremental -allow_congestion -congestion_iterations 3 -congestion_report_file $::env(FLOW_DIR)/reports/eco_congestion.rpt
+
+set unguided {}
+foreach net [dict values $touched] {
+  if {![llength [$net getGuides]]} {
+    lappend unguided [$net getName]
+  }
+}
+set tech [ord::get_db_tech]
+foreach name $unguided {
+  if {![dict exists $previous_guides $name]} {
+    error "$name is to be routed again and has no guides"
+  }
+  set net [$block findNet $name]
+  foreach record [dict get $previous_guides $name] {
+    lassign $record layer via_layer x0 y0 x1 y1 congested
+    set via [expr {$via_layer eq "-" ? "NULL" : [$tech findLayer $via_layer]}]
+    odb::dbGuide_create $net [$tech findLayer $layer] $via [odb::new_Rect $x0 $y0 $x1 $y1] $congested
+  }
+}
+puts "ECO: [llength $unguided] nets take the previous round's guides"
+foreach net [dict values $touched] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
 
 # Every net keeps its guides from the global route, and the detailed router
 # routes each net with a guide again over its old wires (1.43 million
