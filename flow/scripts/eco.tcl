@@ -291,28 +291,15 @@ foreach inst $locked {
 # guides. In the second it gives guides only to the nets that it saw
 # change, and a cell swapped to another threshold voltage is not such a
 # change: in E11 the 33 nets of 11 swapped cells lost their wires and got
-# no guides, and sign-off found them open. Reconnecting a pin of each such
-# net did not mark it either (E13). The threshold voltage variants of a
-# cell have the same pins, so from the second round on a swapped cell that
-# stayed in place keeps its nets' wires. Nets at ports and under markers
-# were still left without guides (10 in E13). They take the previous
-# round's guides, and a touched net without any stops the stage.
-proc same_footprint {state_before state_after} {
-  lassign $state_before x0 y0 master0
-  lassign $state_after x1 y1 master1
-  set pattern {_ASAP7_75t_(L|R|SL)$}
-  return [expr {$x0 == $x1 && $y0 == $y1 && [regsub $pattern $master0 {}] eq [regsub $pattern $master1 {}]}]
-}
-
+# no guides, and sign-off found them open. Their wires cannot simply stay,
+# since the variants' pins differ (E13: 27 such wires missed the new pins).
+# A touched net without guides takes the guides that the previous round
+# left or saved, and one without any stops the stage.
 set after [cell_states]
 set touched {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name] && [dict get $before $name] eq [dict get $after $name]} {
-    continue
-  }
-  if {$eco_source ne "route" && [dict exists $before $name]
-      && [same_footprint [dict get $before $name] [dict get $after $name]]} {
     continue
   }
   foreach iterm [$inst getITerms] {
