@@ -213,7 +213,8 @@ not finished a run:
        the script stopped because ``tee`` ran the router's command without
        substituting the report's path (ODB-0269)
    * - the same, the command built before ``tee``
-     - running on 4 threads when this record was written
+     - DRT-1231 again, then one pass with 3,194 markers; this is E7, which
+       ``runs/eco_r5.rst`` follows up
 
 Sign-off on R5 without its ECO
 ==============================

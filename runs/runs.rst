@@ -374,6 +374,102 @@ the trend.
      - +22
      - not read
      - not read
+   * - E7
+     - 32543e6
+     - 59
+     - ECO on R5 to GDS by ``make signoff``, one router pass; whole sign-off run
+     - +1.1 (sign-off, SS)
+     - 0
+     - +1.2 FF
+     - not read
+     - 1,486 markers (sign-off's check), 77 DRC markers
+     - 51,213
+     - 8,089
+     - 61.7%
+   * - E8
+     - E7's ECO database
+     - 59
+     - ECO route trials: single router passes; clock nets without their non-default rule
+     - not read
+     - not read
+     - not read
+     - not read
+     - DRT-0206, stopped; 1,486, 51, 17 and 3 markers after four passes
+     - not read
+     - not read
+     - not read
+   * - E9
+     - none (E7 with the port register, clock leaf and slew steps)
+     - 59
+     - ECO on R5 to detailed route, 16 passes
+     - −20.9 (flow, SS)
+     - −286.0
+     - −40.2 FF
+     - not read
+     - 219 router markers
+     - not read
+     - not read
+     - not read
+   * - E10
+     - none (E9 without the clock leaf step)
+     - 59
+     - ECO on R5 to detailed route, eight passes
+     - −17.3 (flow, SS)
+     - −20.6
+     - −10.3 FF
+     - not read
+     - 2 router markers
+     - not read
+     - not read
+     - not read
+   * - E11
+     - 3d479e4
+     - 59
+     - second ECO round on E10, to GDS by ``make signoff``; whole sign-off run
+     - +4.3 (flow, SS)
+     - 0
+     - +2.9 FF (flow)
+     - not read
+     - 0 router markers
+     - 51,609
+     - 8,133
+     - 57.9%
+   * - E12
+     - none (E11 with pins of touched nets connected again in both rounds)
+     - 59
+     - first ECO round to detailed route, stopped in its fourth pass
+     - not read
+     - not read
+     - not read
+     - not read
+     - 3,586, 121 and 3,693 markers after three passes
+     - not read
+     - not read
+     - not read
+   * - E13
+     - e19e92e
+     - 59
+     - second ECO round on E10, threshold voltage swaps keep their wires; sign-off stopped after LVS
+     - +4.3 (sign-off, SS)
+     - 0
+     - +2.9 FF
+     - not read
+     - 0 router markers, 27 open nets
+     - not read
+     - not read
+     - not read
+   * - E14
+     - 4464491
+     - 59
+     - second ECO round on E10, nets of swapped cells routed again; whole sign-off run
+     - E14_SETUP
+     - 0
+     - E14_HOLD
+     - not read
+     - E14_ROUTE
+     - 51,609
+     - 8,133
+     - 57.9%
 
 Records: ``first_synthesis.rst`` (P4 and S59, the slot count and the
 outline), ``spare_windows.rst`` (P4 and P5, spares in every window),
@@ -383,6 +479,7 @@ outline), ``spare_windows.rst`` (P4 and P5, spares in every window),
 the routing density of the tracker), ``signoff_r3.rst`` (the whole
 sign-off run on R3), ``flow_timing.rst`` (E2, the flow's timing against
 sign-off, the register files' clock buffers), ``route_r4.rst`` (R4, E3
-and the sign-off run on R4) and ``route_r5.rst`` (E4, E5a to E5d, R5, E6 and the
-fixes before R5). The picture ``p06_place.png``
+and the sign-off run on R4), ``route_r5.rst`` (E4, E5a to E5d, R5, E6 and the
+fixes before R5) and ``eco_r5.rst`` (E7 to E14, the ECO on R5 and the
+whole sign-off runs on it). The picture ``p06_place.png``
 shows P6 with the straps above M4 hidden.

@@ -8,68 +8,69 @@ returns each tile buffer to the core once every row is written. The block is
 one flat level, `cupola_ssu`, in ASAP7 at 1.06 GHz, with nine register-file
 macros (eight staging banks and the index queue) and a 59-slot write tracker.
 
-![Routed layout of run R4, M4 to M7](runs/r4_layout.png)
+![Routed layout of run E14, M4 to M7](runs/e14_layout.png)
 
-Run R4 (flow of commit 9e0aa44, the last run drawn), detailed routing stopped after six
-iterations, with only the M4 to M7 wiring drawn. M7 (the upright strokes)
-gathers over the write tracker in the middle of the band, and the nine
-register files stand in one row along the south edge.
+Run E14 (flow of commit 4464491), the routed and filled block after its
+two ECO rounds, with only the M4 to M7 wiring drawn. M7 (the upright
+strokes) gathers over the write tracker in the middle of the band, and
+the regular upright bars are the M7 supply straps.
 
 ## Status
 
 The RTL is frozen (`runs/rtl_freeze.rst`). The design is **not signed off**.
-The last whole `signoff` run judged the routed database of R5 without its
-ECO (`runs/route_r5.rst`), because the ECO stage's detailed route has not
-yet finished a run. R5 is the whole flow of commit a8b1bc2 to detailed
-routing, with the fixes that the sign-off run on R4 asked for: `scan_in`
-held constant in the functional mode, hold repair of the reset inputs for
-the shift mode, long clock nets split after the tree is built, hold repair
-that may first break setup, and M8 and M7 straps at half their former pitch.
-Against R4, the `sdc` item and the shift-mode hold miss on `rst_n` are gone
-and the drain's read registers meet hold. What the run left open stands in
-`signoff/pending` with its figures.
 
-The ECO stage had extracted the routed database to time it, which rewrote
-its wires, so every ECO route trial on R4 diverged (E3, E5b to E5d). It now
-reads the route stage's SPEF. On R5 its repair takes up the setup, hold and
-slew misses in the resizer, but its detailed route (the stage `eco_route`)
-has not finished a run: it stops on a pin without access (DRT-1231), which
-the stage now handles by routing that net again, and its one complete pass
-left 3,194 markers before a mistake in the script stopped it. `make
-signoff` therefore does not yet reproduce a signed-off database, and R5 was
-judged from `build/r5`, where its route database was copied and streamed by
-hand.
+The block is R5's flow to detailed routing (`runs/route_r5.rst`) followed
+by two ECO rounds on the routed database (`runs/eco_r5.rst`). The first
+round delays the clock gates whose port registers are early, buffers nets
+whose extracted slew is near the limit and repairs timing. The second
+repairs the routed first round on its own extracted wires. The ECO's
+detailed route drops the clock nets' non-default rule, which only the
+route stage needs.
+
+The last whole `make signoff` ran in a fresh checkout of commit 3d479e4
+(E11). Every stage up to routing matched its stamps from the build folder
+of earlier sessions, so only the ECO rounds, the GDS and the checks ran.
+It left 33 open nets from the second ECO round. Commit 4464491 fixes
+that, and E14 is its second round, run with the stage scripts in a folder
+of its own on E11's first round (which `make` had built on 12 threads)
+and judged by a whole sign-off run with `-D flow=`. `make signoff` has not
+yet run on 4464491. On E14 every check passes except the clock-pin slew,
+which stands in `signoff/pending`: 84.6 ps at TT against 60 ps on 62 of
+9,250 pins, most on leaves of the tracker's slot line gates, where the
+leaf wires detour through the congestion. It needs a change in the tree
+stage and a new run from there.
 
 | Target (the specification's) | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 0.943 ns, setup slack ≥ 0 | −38.3 ps (6 endpoints, `read_slot` into `bank_read_row`), no ECO | R5, sign-off |
-| Hold | slack ≥ 0 | −3.3 ps FF in `func` and `shift` (5 scan links), no ECO | R5, sign-off |
-| Port registers within 5% of the mean clock arrival | 47.15 ps | not finished when this was written (R4: 44.2 ps) | R5, sign-off |
-| Clock-pin slew at TT | 60 ps | not finished when this was written (R4: 118.5 ps on 83 of 9,250 pins) | R5, sign-off |
-| Placed standard cells (taps aside) | about 50,000 | 52,019 | R4 |
+| Core clock at SS, 0.63 V, 100 C | 0.943 ns, setup slack ≥ 0 | +4.3 ps | E11, sign-off |
+| Hold | slack ≥ 0 | +2.9 ps FF, `func` and `shift` | E11, sign-off |
+| Port registers within 5% of the mean clock arrival | 47.15 ps | 28.6 ps at SS (R5 before its ECO: 61.3 ps) | E11, sign-off |
+| Clock-pin slew at TT | 60 ps | 84.6 ps on 62 of 9,250 pins | E11, sign-off |
+| Slew, capacitance | Liberty limits | pass | E11, sign-off |
+| Placed standard cells (taps aside) | about 50,000 | 51,609 | E11, sign-off |
 | Starting utilization | 48% | 47.7% computed, 48.5% placed | R5 |
-| Final utilization | | 58.0% | R4 |
+| Final utilization | | 57.9% of the row area (sign-off, with taps and macros: 62.0%) | E11, own check |
 | Die (fixed at RTL freeze) | W = 2H | 189.072 × 94.536 µm, 17,874.1 µm² | F1 |
-| SLVT share of cells | at most 28% | 9.58% | R4 |
-| Spare cells | 2 to 3% of cell area, a set in every 25 µm window | 32 of 32 windows | R4 |
-| Setup slack left for the A1 gates (T2 advance, STATUS read) | 100 ps | 153.5 ps, 2,572.2 ps | R4, extracted |
-| Index to first beat | at most 16 cycles | 12 | bench `latency`, R5 sign-off |
-| Sustained rate at R = SLOTS − 11 | at least 1,000 rows per 1,000 cycles | 1,000 | bench `workload`, R5 sign-off |
-| Coverage, mutants, bench on RTL and netlists | sign-off bars | pass | R5, sign-off |
-| Equivalence, crossings, structure | sign-off bars | pass | R5, sign-off |
-| Static IR drop per rail | at most 3% (21.0 mV) | VDD 9.51 mV (1.36%), VSS 8.34 mV (1.19%), an estimate | R5, sign-off |
-| DRC, LVS, routing | clean | 4 DRC markers (M4.AUX.3), 6 LVS shorts, 13 markers of sign-off's router check (38 left by the router) | R5, sign-off |
+| SLVT share of cells | at most 28% | 10.57% | E11, own check |
+| Spare cells | 2 to 3% of cell area, a set in every 25 µm window | 2.11%, 32 of 32 windows | E11, own check |
+| Setup slack left for the A1 gates (T2 advance, STATUS read) | 100 ps | 132.7 ps, 2,566.3 ps | E11, own check |
+| Index to first beat | at most 16 cycles | 12 | bench `latency`, E11 sign-off |
+| Sustained rate at R = SLOTS − 11 | at least 1,000 rows per 1,000 cycles | 1,000 | bench `workload`, E11 sign-off |
+| Coverage, mutants, bench on RTL and netlists | sign-off bars | pass | E11, sign-off |
+| Equivalence, crossings, structure | sign-off bars | pass | E11, sign-off |
+| Static IR drop per rail | at most 3% (21.0 mV) | VDD 9.56 mV (1.37%), an estimate | E11, sign-off |
+| DRC, routing | clean | DRC and the router's check clean | E11, sign-off |
+| LVS | clean | 33 opens, no short | E11, sign-off |
 
-The own checks (floorplan, four-state reset check, scan shift through all
-17 chains, A1 readiness and slack, SLVT share and spares) last passed on R4
-and were not run on R5. The figures marked R4 were not measured again on R5.
-The run table and a record of each run that decided something are in
-`runs/`. Figures that rest on the register files' typical-only views and
-behavioural models are estimates. Sign-off takes each register file's power
-from the kit's typical Liberty view, 5.83 mW at the workload, where the
-specification budgets 2.5 mW for a staging bank and 1.5 mW for the index
-queue, so its IR drop is judged at more than twice the budgeted macro
-current.
+The own checks (floorplan, utilization, four-state reset check on the RTL
+and the final netlist, scan shift through all 17 chains, A1 readiness and
+slack, SLVT share and spares) all passed on E11 in the same `make signoff`. The run table and a record of
+each run that decided something are in `runs/`. Figures that rest on the
+register files' typical-only views and behavioural models are estimates.
+Sign-off takes each register file's power from the kit's typical Liberty
+view, 5.83 mW at the workload, where the specification budgets 2.5 mW for a
+staging bank and 1.5 mW for the index queue, so its IR drop is judged at
+more than twice the budgeted macro current.
 
 ## Layout of the repository
 
