@@ -289,3 +289,31 @@ E14 was streamed with the flow's ``gds`` target and judged by
 ``signoff run signoff/cupola_ssu.toml -D flow=build/eco8 -j 14 --record``.
 The own checks ran on the same database with ``make`` and their database
 variables pointed at it, and all passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - E11 (``make signoff``)
+     - E14 (``-D flow=``)
+   * - setup SS, hold FF
+     - +4.3 ps, +2.9 ps
+     - +4.1 ps, +2.9 ps
+   * - routing, LVS, parasitics
+     - 33 open nets
+     - clean
+   * - port register skew at SS
+     - 28.6 ps
+     - 28.6 ps
+   * - clock-pin slew at TT
+     - 84.6 ps, 62 pins over
+     - 84.6 ps, 62 pins over
+   * - DRC, electrical, IR drop
+     - pass, pass, 1.37%
+     - pass, pass, 1.37%
+
+The sign-off run on E14 ended ``SIGNOFF FAIL`` only because the pending
+list still held the rows for routing, LVS and parasitics from E11, which
+had nothing left under them. With those rows removed, the clock-pin slew
+is the one open item. It was not run again after the removal. The drop map
+in ``ir_macro_row.png`` is from E11, whose grid and drop equal E14's.

@@ -462,11 +462,11 @@ the trend.
      - 4464491
      - 59
      - second ECO round on E10, nets of swapped cells routed again; whole sign-off run
-     - E14_SETUP
+     - +4.1 (sign-off, SS)
      - 0
-     - E14_HOLD
+     - +2.9 FF
      - not read
-     - E14_ROUTE
+     - clean (router, DRC, LVS)
      - 51,609
      - 8,133
      - 57.9%
