@@ -32,104 +32,71 @@ clock_tree_synthesis \
   -root_buf BUFx16f_ASAP7_75t_L \
   -buf_list {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
   -sink_clustering_enable \
-  -sink_clustering_size 12 \
-  -sink_clustering_max_diameter 20 \
+  -sink_clustering_size 20 \
+  -sink_clustering_max_diameter 30 \
   -repair_clock_nets
 
-# Clock nets split by location
-# Below about 200 registers the builder forms no clusters and hangs up to
-# 15 registers on each net of its last level, wherever its sub-region puts
-# them. A slot's line registers spread over 34 x 49 um that way, took 118 um
-# of wire once routed, and reached 85 ps of slew at their clock pins at TT.
-# A net that drives registers is halved along its longer side until no part
-# spreads over more than 20 um or drives more than 12 registers, and a net
-# that drives only buffers until no part spreads over more than 40 um. Each
-# part gets a copy of the net's buffer, fed from the same input net. A
-# buffer fed by a clock gate or the root is left whole, so that the gate's
-# own net stays short.
-proc split_groups {sinks span_limit count_limit} {
+# Long clock nets split
+# The builder clusters the registers of a small gated tree by its own
+# topology, and one leaf of u_drain.macro_clk spread over 86 um, which left
+# 118 ps of slew at its clock pins at TT. Its latency balancing also hung the
+# gate of u_drain.read_beat on a delay buffer that served the index queue's
+# gate 108 um away, which made those registers 75 ps late once routed. A
+# net of the tree whose loads spread over more than 70 um is cut along its
+# longer side into parts of at most 35 um, each driven by a copy of the
+# net's buffer from the same input net.
+set dbu [$block getDbUnitsPerMicron]
+set split_count 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver {}
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal]} {
+      set driver $inst
+    } elseif {[$iterm isInputSignal] && ![string match clkload* [$inst getName]]} {
+      lassign [$inst getLocation] x y
+      lappend sinks [list $iterm $x $y]
+    }
+  }
+  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]] || [llength $sinks] < 2} continue
   set xs [lsort -integer [lmap sink $sinks {lindex $sink 1}]]
   set ys [lsort -integer [lmap sink $sinks {lindex $sink 2}]]
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set width [expr {([lindex $xs end] - [lindex $xs 0]) / double($dbu)}]
   set height [expr {([lindex $ys end] - [lindex $ys 0]) / double($dbu)}]
-  if {[llength $sinks] < 2 || ([llength $sinks] <= $count_limit && max($width, $height) <= $span_limit)} {
-    return [list $sinks]
-  }
+  set span [expr {max($width, $height)}]
+  if {$span <= 70.0} continue
   set axis [expr {$width >= $height ? 1 : 2}]
   set sinks [lsort -integer -index $axis $sinks]
-  set half [expr {[llength $sinks] / 2}]
-  return [concat \
-    [split_groups [lrange $sinks 0 [expr {$half - 1}]] $span_limit $count_limit] \
-    [split_groups [lrange $sinks $half end] $span_limit $count_limit]]
-}
-
-proc is_tree_buffer {inst} {
-  return [string match BUF* [[$inst getMaster] getName]]
-}
-
-set dbu [$block getDbUnitsPerMicron]
-for {set pass 1} {$pass <= 8} {incr pass} {
-  set split_count 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} continue
-    set driver {}
-    set sinks {}
-    set registers 0
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {[$iterm isOutputSignal]} {
-        set driver $inst
-      } elseif {[$iterm isInputSignal] && ![string match clkload* [$inst getName]]} {
-        lassign [$inst getLocation] x y
-        lappend sinks [list $iterm $x $y]
-        if {![is_tree_buffer $inst]} {
-          incr registers
-        }
-      }
+  set parts [expr {min([llength $sinks], int(ceil($span / 35.0)))}]
+  set size [expr {int(ceil([llength $sinks] / double($parts)))}]
+  set input [[$driver findITerm A] getNet]
+  for {set part 0} {$part < $parts} {incr part} {
+    set group [lrange $sinks [expr {$part * $size}] [expr {($part + 1) * $size - 1}]]
+    if {![llength $group]} continue
+    set x [expr {round([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / double([llength $group]))}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 2}]] / double([llength $group]))}]
+    if {$part == 0} {
+      $driver setLocation $x $y
+      continue
     }
-    if {$driver eq "" || ![is_tree_buffer $driver] || [llength $sinks] < 2} continue
-    set input [[$driver findITerm A] getNet]
-    set feeder {}
-    foreach iterm [$input getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set feeder [$iterm getInst]
-      }
+    set copy [odb::dbInst_create $block [$driver getMaster] [$driver getName]_part$part]
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+    set part_net [odb::dbNet_create $block [$net getName]_part$part]
+    $part_net setSigType CLOCK
+    [$copy findITerm A] connect $input
+    [$copy findITerm Y] connect $part_net
+    foreach sink $group {
+      [lindex $sink 0] disconnect
+      [lindex $sink 0] connect $part_net
     }
-    if {$feeder eq "" || ![is_tree_buffer $feeder]} continue
-    if {$registers > 0} {
-      set groups [split_groups $sinks 20.0 12]
-    } else {
-      set groups [split_groups $sinks 40.0 1000]
-    }
-    if {[llength $groups] < 2} continue
-    set part 0
-    foreach group $groups {
-      set x [expr {round([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / double([llength $group]))}]
-      set y [expr {round([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 2}]] / double([llength $group]))}]
-      if {$part == 0} {
-        $driver setLocation $x $y
-      } else {
-        set name [$driver getName]_p${pass}_$part
-        set copy [odb::dbInst_create $block [$driver getMaster] $name]
-        $copy setLocation $x $y
-        $copy setPlacementStatus PLACED
-        set part_net [odb::dbNet_create $block [$net getName]_p${pass}_$part]
-        $part_net setSigType CLOCK
-        [$copy findITerm A] connect $input
-        [$copy findITerm Y] connect $part_net
-        foreach sink $group {
-          [lindex $sink 0] disconnect
-          [lindex $sink 0] connect $part_net
-        }
-      }
-      incr part
-    }
-    incr split_count
   }
-  puts "pass $pass: $split_count clock nets split"
-  if {$split_count == 0} break
+  incr split_count
+  puts [format "%s: %d loads over %.1f um in %d parts" [$net getName] [llength $sinks] $span $parts]
 }
+puts "$split_count clock nets split"
 
 # Ungated nets of the clk tree that reach registers
 proc register_leaves {} {
