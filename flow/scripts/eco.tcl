@@ -364,16 +364,21 @@ foreach net [dict values $touched] {
 # take up after all (eco_route). Routing the 1,655 clock nets again as well
 # left 8,643 markers after 80% of the first pass on R5, where the route
 # stage had left 38.
+# In the second round most untouched nets have no guides left, so the file
+# carries the previous round's guides for them. Without them eco2_route
+# could not take up a scan enable branch that stopped the router on a new
+# cell's pin (E15: no saved guides for net9842).
 set guide_file [open $::env(FLOW_DIR)/objects/${eco_stage}_guides.txt w]
 set cleared 0
 foreach net [$block getNets] {
-  if {[dict exists $touched [$net getName]]} continue
-  foreach guide [$net getGuides] {
-    set box [$guide getBox]
-    set via_layer [$guide getViaLayer]
-    set via_name [expr {$via_layer eq "NULL" ? "-" : [$via_layer getName]}]
-    puts $guide_file [list [$net getName] [[$guide getLayer] getName] $via_name \
-      [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$guide isCongested]]
+  set name [$net getName]
+  if {[dict exists $touched $name]} continue
+  set records [guide_records $net]
+  if {![llength $records] && [dict exists $previous_guides $name]} {
+    set records [dict get $previous_guides $name]
+  }
+  foreach record $records {
+    puts $guide_file [list $name {*}$record]
   }
   $net clearGuides
   incr cleared
