@@ -322,6 +322,22 @@ foreach line [split [read $markers] \n] {
 }
 close $markers
 
+# The first round takes the wires up before the incremental global route
+# ends, as E10 did. Taking them up afterwards gave the router other guides
+# and left 135 markers that eight passes could not clear (E15). The second
+# round takes them up afterwards, as E14 did.
+proc remove_wires {nets} {
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+}
+if {$eco_source eq "route"} {
+  remove_wires [dict values $touched]
+}
+
 set added 0
 foreach name [dict keys $after] {
   if {![dict exists $before $name]} {
@@ -350,11 +366,8 @@ foreach name $unguided {
   }
 }
 puts "ECO: [llength $unguided] nets take the previous round's guides"
-foreach net [dict values $touched] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
+if {$eco_source ne "route"} {
+  remove_wires [dict values $touched]
 }
 
 # Every net keeps its guides from the global route, and the detailed router
