@@ -317,3 +317,52 @@ list still held the rows for routing, LVS and parasitics from E11, which
 had nothing left under them. With those rows removed, the clock-pin slew
 is the one open item. It was not run again after the removal. The drop map
 in ``ir_macro_row.png`` is from E11, whose grid and drop equal E14's.
+
+E15 to E17: ``make signoff`` on the final ECO scripts
+=====================================================
+
+E15 was ``make signoff`` on commit 5de5d0f in a fresh checkout, with the
+stages up to routing taken from the build folder by their stamps. Since
+4464491 changed ``eco.tcl``, both ECO rounds ran again. The first round no
+longer gave E10: the first pass of its route ended with 3,656 markers
+instead of 3,360, and eight passes left 135. The cause is the order of two
+steps. 4464491 took the touched nets' wires up after the incremental
+global route had ended rather than before, so the global router saw other
+nets change and wrote other guides. The second round then stopped in its
+route:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_tile_write.bank_write_row\[12\]$_SDFF_PP0_/SE does not have access point
+   Error: eco2_route.tcl, 3 no saved guides for net9842
+
+The route takes a net that stops it (here a branch of ``scan_en`` beside a
+new cell) up again with its saved guides. In the second round most
+untouched nets have no guides left, and the stage's guide file held none
+for this one. The guide file of each round now carries the previous
+round's guides for such nets (fad06ab). E16 ran the same chain with that
+fix and got through the route, but on E15's first round the second round
+also ended with 78 markers that eight passes could not take up, so it was
+stopped during its sign-off run.
+
+The first round now takes the wires up before its incremental global route
+ends, as E10 did, and the second round after it, as E14 did (60e4a1f).
+E17 is ``make signoff NUM_CORES=12`` on that commit. Both rounds gave
+exactly E10 and E14:
+
+.. code-block:: text
+
+   ECO: 240 cells added, 526 nets rerouted                 (first round)
+   [ERROR DRT-1231] Pin u_write_tracker.g_slot\[3\].row1\[3\]$_DFF_P_/SE does not have access point
+   ECO route: net9917 routed again for u_write_tracker.g_slot\[3\].row1\[3\]$_DFF_P_/SE
+   [INFO DRT-0199]   Number of violations = 3360.
+   [INFO DRT-0199]   Number of violations = 82.
+   [INFO DRT-0199]   Number of violations = 24.
+   [INFO DRT-0199]   Number of violations = 4.       (passes 4 and 5)
+   [INFO DRT-0199]   Number of violations = 2.       (passes 6 to 8)
+   ECO: 178 cells added, 386 nets rerouted                 (second round)
+   ECO: 33 nets take the previous round's guides
+   [INFO DRT-0199]   Number of violations = 622.
+   [INFO DRT-0199]   Number of violations = 9.
+   [INFO DRT-0199]   Number of violations = 7.
+   [INFO DRT-0199]   Number of violations = 0.

@@ -470,6 +470,42 @@ the trend.
      - 51,609
      - 8,133
      - 57.9%
+   * - E15
+     - 5de5d0f
+     - 59
+     - ``make signoff``: both ECO rounds again, the first left 135 router markers, the second stopped in its route (no saved guides)
+     - not read
+     - not read
+     - not read
+     - not read
+     - 135 router markers after round one
+     - not read
+     - not read
+     - not read
+   * - E16
+     - fad06ab
+     - 59
+     - as E15 with the guide file fixed; the second round left 78 markers, stopped during sign-off
+     - not read
+     - not read
+     - not read
+     - not read
+     - 78 router markers
+     - not read
+     - not read
+     - not read
+   * - E17
+     - 60e4a1f
+     - 59
+     - ``make signoff``: both ECO rounds as E10 and E14, whole sign-off run and own checks
+     - +4.1 (sign-off, SS)
+     - 0
+     - +2.9 FF
+     - not read
+     - clean (router, DRC, LVS)
+     - 51,609
+     - 8,133
+     - 57.9%
 
 Records: ``first_synthesis.rst`` (P4 and S59, the slot count and the
 outline), ``spare_windows.rst`` (P4 and P5, spares in every window),
@@ -480,6 +516,6 @@ the routing density of the tracker), ``signoff_r3.rst`` (the whole
 sign-off run on R3), ``flow_timing.rst`` (E2, the flow's timing against
 sign-off, the register files' clock buffers), ``route_r4.rst`` (R4, E3
 and the sign-off run on R4), ``route_r5.rst`` (E4, E5a to E5d, R5, E6 and the
-fixes before R5) and ``eco_r5.rst`` (E7 to E14, the ECO on R5 and the
+fixes before R5) and ``eco_r5.rst`` (E7 to E17, the ECO on R5 and the
 whole sign-off runs on it). The picture ``p06_place.png``
 shows P6 with the straps above M4 hidden.

@@ -11,7 +11,7 @@ macros (eight staging banks and the index queue) and a 59-slot write tracker.
 ![Routed layout of run E14, M4 to M7](runs/e14_layout.png)
 
 Run E14 (flow of commit 4464491), the routed and filled block after its
-two ECO rounds, with only the M4 to M7 wiring drawn. M7 (the upright
+two ECO rounds, which E17 repeated exactly, with only the M4 to M7 wiring drawn. M7 (the upright
 strokes) gathers over the write tracker in the middle of the band, and
 the regular upright bars are the M7 supply straps.
 
@@ -27,46 +27,43 @@ repairs the routed first round on its own extracted wires. The ECO's
 detailed route drops the clock nets' non-default rule, which only the
 route stage needs.
 
-The last whole `make signoff` ran in a fresh checkout of commit 3d479e4
-(E11). Every stage up to routing matched its stamps from the build folder
-of earlier sessions, so only the ECO rounds, the GDS and the checks ran.
-It left 33 open nets from the second ECO round. Commit 4464491 fixes
-that, and E14 is its second round, run with the stage scripts in a folder
-of its own on E11's first round (which `make` had built on 12 threads)
-and judged by a whole sign-off run with `-D flow=` (`runs/signoff.csv` holds
-its figures). `make signoff` has not yet run on 4464491. On E14 every check
-passed except the clock-pin slew (routing, LVS and parasitics failed there
-only on their rows from E11 in the pending list, which are now removed).
-The clock-pin slew stands in `signoff/pending`: 84.6 ps at TT against 60 ps
-on 62 of 9,250 pins, most on leaves of the tracker's slot line gates,
-where the leaf wires detour through the congestion. It needs a change in
-the tree stage and a new run from there.
+`make signoff NUM_CORES=12` ran in a fresh checkout of commit 60e4a1f
+(E17). The stages up to routing matched their stamps from the build folder
+of earlier sessions (R5), so the two ECO rounds, the GDS, the whole
+sign-off run and the own checks ran. Both ECO rounds repeated E10 and E14
+exactly, and `runs/signoff.csv` holds the sign-off figures of E17. Every
+check passed except the clock-pin slew, which stands in
+`signoff/pending`: 84.6 ps at TT against 60 ps on 62 of 9,250 pins, most
+on leaves of the tracker's slot line gates. The tree builder hangs up to
+15 of a slot's line registers on one net over about 35 × 50 µm, and such a
+leaf takes over 100 µm of wire once routed. It needs a change in the tree
+stage and a new run from there.
 
 | Target (the specification's) | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 0.943 ns, setup slack ≥ 0 | +4.1 ps | E14, sign-off |
-| Hold | slack ≥ 0 | +2.9 ps FF, `func` and `shift` | E14, sign-off |
-| Port registers within 5% of the mean clock arrival | 47.15 ps | 28.6 ps at SS (R5 before its ECO: 61.3 ps) | E14, sign-off |
-| Clock-pin slew at TT | 60 ps | 84.6 ps on 62 of 9,250 pins | E14, sign-off |
-| Slew, capacitance | Liberty limits | pass | E14, sign-off |
-| Placed standard cells (taps aside) | about 50,000 | 51,609 | E14, sign-off |
+| Core clock at SS, 0.63 V, 100 C | 0.943 ns, setup slack ≥ 0 | +4.1 ps | E17, sign-off |
+| Hold | slack ≥ 0 | +2.9 ps FF, `func` and `shift` | E17, sign-off |
+| Port registers within 5% of the mean clock arrival | 47.15 ps | 28.6 ps at SS (R5 before its ECO: 61.3 ps) | E17, sign-off |
+| Clock-pin slew at TT | 60 ps | 84.6 ps on 62 of 9,250 pins | E17, sign-off |
+| Slew, capacitance | Liberty limits | pass | E17, sign-off |
+| Placed standard cells (taps aside) | about 50,000 | 51,609 | E17, sign-off |
 | Starting utilization | 48% | 47.7% computed, 48.5% placed | R5 |
-| Final utilization | | 57.9% of the row area (sign-off, with taps and macros: 62.0%) | E14, own check |
+| Final utilization | | 57.9% of the row area (sign-off, with taps and macros: 62.0%) | E17, own check |
 | Die (fixed at RTL freeze) | W = 2H | 189.072 × 94.536 µm, 17,874.1 µm² | F1 |
-| SLVT share of cells | at most 28% | 10.57% | E14, own check |
-| Spare cells | 2 to 3% of cell area, a set in every 25 µm window | 2.11%, 32 of 32 windows | E14, own check |
-| Setup slack left for the A1 gates (T2 advance, STATUS read) | 100 ps | 132.8 ps, 2,566.3 ps | E14, own check |
-| Index to first beat | at most 16 cycles | 12 | bench `latency`, E14 sign-off |
-| Sustained rate at R = SLOTS − 11 | at least 1,000 rows per 1,000 cycles | 1,000 | bench `workload`, E14 sign-off |
-| Coverage, mutants, bench on RTL and netlists | sign-off bars | pass | E14, sign-off |
-| Equivalence, crossings, structure | sign-off bars | pass | E14, sign-off |
-| Static IR drop per rail | at most 3% (21.0 mV) | VDD 9.56 mV (1.37%), an estimate | E14, sign-off (map from E11) |
-| DRC, LVS, routing | clean | clean | E14, sign-off |
+| SLVT share of cells | at most 28% | 10.57% | E17, own check |
+| Spare cells | 2 to 3% of cell area, a set in every 25 µm window | 2.11%, 32 of 32 windows | E17, own check |
+| Setup slack left for the A1 gates (T2 advance, STATUS read) | 100 ps | 132.8 ps, 2,566.3 ps | E17, own check |
+| Index to first beat | at most 16 cycles | 12 | bench `latency`, E17 sign-off |
+| Sustained rate at R = SLOTS − 11 | at least 1,000 rows per 1,000 cycles | 1,000 | bench `workload`, E17 sign-off |
+| Coverage, mutants, bench on RTL and netlists | sign-off bars | pass | E17, sign-off |
+| Equivalence, crossings, structure | sign-off bars | pass | E17, sign-off |
+| Static IR drop per rail | at most 3% (21.0 mV) | VDD 9.56 mV (1.37%), an estimate | E17, sign-off (map from E11) |
+| DRC, LVS, routing | clean | clean | E17, sign-off |
 
 The own checks (floorplan, utilization, four-state reset check on the RTL
 and the final netlist, scan shift through all 17 chains, A1 readiness and
-slack, SLVT share and spares) passed on E11 within `make signoff` and on
-E14 run by `make` with their database variables pointed at E14. The run table and a record of
+slack, SLVT share and spares) passed on E17 within `make signoff`. The
+run table and a record of
 each run that decided something are in `runs/`. Figures that rest on the
 register files' typical-only views and behavioural models are estimates.
 Sign-off takes each register file's power from the kit's typical Liberty
