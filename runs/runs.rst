@@ -494,6 +494,18 @@ the trend.
      - not read
      - not read
      - not read
+   * - R6a
+     - eabede8
+     - 59
+     - tree stage with register leaves split by copies of their buffers; stopped in the tree stage
+     - not read
+     - not read
+     - not read
+     - not read
+     - not run
+     - not read
+     - not read
+     - not read
    * - E17
      - 60e4a1f
      - 59
@@ -517,5 +529,6 @@ sign-off run on R3), ``flow_timing.rst`` (E2, the flow's timing against
 sign-off, the register files' clock buffers), ``route_r4.rst`` (R4, E3
 and the sign-off run on R4), ``route_r5.rst`` (E4, E5a to E5d, R5, E6 and the
 fixes before R5) and ``eco_r5.rst`` (E7 to E17, the ECO on R5 and the
-whole sign-off runs on it), ``views_e17.rst`` (the hand-off views of E17). The picture ``p06_place.png``
+whole sign-off runs on it), ``views_e17.rst`` (the hand-off views of E17), ``tree_r6a.rst`` (R6a, the
+tree stage with split register leaves). The picture ``p06_place.png``
 shows P6 with the straps above M4 hidden.
