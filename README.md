@@ -37,7 +37,8 @@ check passed except the clock-pin slew, which stands in
 on leaves of the tracker's slot line gates. The tree builder hangs up to
 15 of a slot's line registers on one net over about 35 × 50 µm, and such a
 leaf takes over 100 µm of wire once routed. It needs a change in the tree
-stage and a new run from there. `make views` built every hand-off view
+stage and a new run from there. A first try, which copied the leaf
+buffers, was withdrawn (R6a, `runs/tree_r6a.rst`). `make views` built every hand-off view
 from E17 (`runs/views_e17.rst`).
 
 | Target (the specification's) | Limit | Measured | Run |
