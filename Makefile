@@ -27,7 +27,7 @@ early: $(FLOW_DIR)/place.odb
 # sign-off command, then the project's own checks on the final database. An
 # own check that fails is open when its name stands as a key in
 # signoff/pending, and fails the target otherwise.
-OWN_CHECKS = floorplan-check utilization xcheck-rtl xcheck-netlist scan-shift a1-readiness a1-slack slvt spares-check
+OWN_CHECKS = floorplan-check utilization clock-slew xcheck-rtl xcheck-netlist scan-shift a1-readiness a1-slack slvt spares-check
 own_check_env = XCHECK_NETLIST=$(FLOW_DIR)/final.v A1_PLACED_DB=$(FLOW_DIR)/final.odb SLVT_DB=$(FLOW_DIR)/final.odb SPARES_DB=$(FLOW_DIR)/final.odb
 
 SIGNOFF_JOBS ?= 12

@@ -7,6 +7,12 @@ create_clock -name pclk -period 5000 [get_ports pclk]
 set_clock_uncertainty -setup 28 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
+# Clock-path transition
+# The specification's bar is 60 ps at the register clock pins at TT. Clock
+# slews at SS run 4 to 10% above TT on this block's routed trees, so 60 ps
+# held at every pin of the trees at SS keeps the registers under the bar.
+set_max_transition -clock_path 60 [all_clocks]
+
 # Mode
 # Scan enable low: every scan flop takes its D input and every clock gate follows its enable.
 set_case_analysis 0 [get_ports scan_en]

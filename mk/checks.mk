@@ -47,6 +47,26 @@ slvt:
 spares-check:
 	@$(call openroad_check,check_spares,spares,CHECK_DB=$(SPARES_DB))
 
+# Clock-path transition at every pin of the trees, on the final layout's
+# extracted wires, in both modes at both corners
+CLOCK_SLEW_DB ?= $(FLOW_DIR)/final.odb
+CLOCK_SLEW_SPEF ?= $(FLOW_DIR)/objects/eco2.spef
+
+.PHONY: clock-slew
+clock-slew:
+	@mkdir -p $(CHECK_DIR); status=0; \
+	for mode in func shift; do \
+	  for corner in ss ff; do \
+	    if [ $$corner = ss ]; then libs='$(slow_libs)'; else libs='$(fast_libs)'; fi; \
+	    log=$(CHECK_DIR)/clock_slew_$${mode}_$$corner.log; \
+	    CHECK_DB=$(CLOCK_SLEW_DB) CHECK_SPEF=$(CLOCK_SLEW_SPEF) CHECK_SDC=constraints/$$mode.sdc \
+	      CHECK_LIBS="$$libs" CHECK_LABEL="$$mode $$corner" \
+	      $(OPENROAD) -no_init -exit scripts/check_clock_slew.tcl > $$log 2>&1 || status=1; \
+	    grep -v '^\[INFO\|^\[WARNING STA-1212\|^OpenROAD\|^Features\|license\|^over' $$log | tail -n 3; \
+	  done; \
+	done; \
+	exit $$status
+
 # Starting and final utilization
 utilization:
 	@$(call openroad_check,report_utilization,utilization_start,CHECK_DB=$(FLOW_DIR)/place.odb CHECK_LABEL=starting)

@@ -48,6 +48,25 @@ proc cell_states {} {
 }
 set before [cell_states]
 
+# Pins and wires of every signal net before repair
+# The resizer can take a net apart and build it again under the same name
+# with the same cells in place, for instance when it undoes a buffer
+# removal. Such a net has lost its wire although no cell changed. On R6 the
+# second round left four nets so, without wires or guides, and sign-off
+# found them open.
+proc net_states {} {
+  set states [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    set pins [lsort [lmap iterm [$net getITerms] {
+      string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]
+    }]]
+    dict set states [$net getName] [list [expr {[$net getWire] ne "NULL"}] $pins]
+  }
+  return $states
+}
+set nets_before [net_states]
+
 # Repair
 # Slew and capacitance first, then setup, then hold with the delay cells
 # that the clock tree and global route stages also use. The first hold pass
@@ -309,6 +328,17 @@ foreach inst [$block getInsts] {
     }
   }
 }
+
+# So is every net that is new, lost its wire or changed its pins.
+set rebuilt 0
+dict for {name state} [net_states] {
+  if {[dict exists $touched $name]} continue
+  if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $state} {
+    dict set touched $name [$block findNet $name]
+    incr rebuilt
+  }
+}
+puts "ECO: $rebuilt nets changed without a changed cell"
 
 # The nets in the route stage's own markers are routed again as well.
 set markers [open $::env(FLOW_DIR)/reports/$eco_markers]

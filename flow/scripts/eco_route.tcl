@@ -84,6 +84,22 @@ if {!$routed} {
   error "detailed route stopped on pins without access in every attempt"
 }
 
+# Open nets
+# A net that has lost its wire and has no guides is left without a wire,
+# and the router reports nothing (R6: four such nets, found by sign-off).
+# A signal net with two pins or more and no wire stops the stage.
+set open_nets {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  if {[$net getWire] eq "NULL"} {
+    lappend open_nets [$net getName]
+  }
+}
+if {[llength $open_nets]} {
+  error "[llength $open_nets] nets without wires after the route: [lrange $open_nets 0 9]"
+}
+
 # Fill and supplies
 # Rows of every threshold voltage need their own fillers (DPL-0050).
 filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
