@@ -597,7 +597,7 @@ register is ignored and completes without error.
      - STATUS
      - RO
      - 0x0000_0000
-     - sticky error flags
+     - sticky flags
    * - 0x008
      - ROWS
      - RO
@@ -687,8 +687,9 @@ STATUS
      - byte_mismatch
      - a tile completes whose acknowledged bytes differ from its tracked bytes
    * - 4
-     - reserved
-     - reads 0 in the A0 stepping (see section A1 stepping)
+     - held
+     - A1 only: a row's new write has to wait for an earlier write to its line
+       (section A1 stepping). Reads 0 in A0.
    * - 31:5
      - 
      - read 0
@@ -852,12 +853,59 @@ The workload run measures this as ROWS per 1,000 cycles and must reach 1,000.
 A1 stepping
 ===========
 
-The A1 stepping differs from A0 in two ways, and is otherwise identical at the
-ports.
+The A1 stepping has the same ports, registers, offsets and reset values as
+A0. It differs in when a row waits for a write ID and in STATUS bit 4.
+Everything not named here is as in A0.
 
-1. A row that is not the last of its tile stalls while fewer than two slots
-   are free, and a tile's last row stalls only when none is free. The last
-   slot is kept for a tile's final row. The sustained rate above still holds,
-   because its bound on R already leaves that slot.
-2. STATUS bit 4 (held) is a sticky flag set whenever HELD counts a row, and
-   cleared by the CONTROL clear and by ``rst_n``.
+Last write ID kept for a tile's last row
+----------------------------------------
+
+In A0 a row that needs a new write waits only while every write ID is in
+use. In A1 a row that needs a new write and is not the last row of its tile
+also waits while exactly one ID is free. The last free ID is thus kept for a
+tile's last row, which takes it as in A0. A row that joins an open write,
+into its empty half or in place of its older row, needs no ID and never
+waits for one. Rows, indices and descriptors behind a waiting row wait with
+it, as in A0.
+
+With acknowledges held back, the block therefore starts at most SLOTS − 1
+writes from rows that are not a tile's last. For example, with SLOTS = 59,
+merging on and no acknowledge returned, three 32-row tiles whose rows are
+all on different lines give 58 writes (the first tile and rows 0 to 25 of
+the second), and row 26 of the second tile waits. A0 gives 59 writes there.
+The sustained rate (section Performance) holds in A1 as stated, because its
+bound on R already leaves that ID unused. The latency of an idle block is
+unchanged.
+
+Held flag
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 12 8 42 30
+
+   * - Bit
+     - Flag
+     - Reset
+     - Set when
+     - Cleared by
+   * - 4
+     - held
+     - 0
+     - a row's new write has to wait for an earlier write to its line, that
+       is, whenever HELD counts a row
+     - CONTROL clear, ``rst_n``
+
+A row is held when it gets a new write while the newest earlier write to its
+line is still in the block and is not acknowledged in that cycle. That earlier
+write may already be picked by the drain, or still open but unable to take
+the row, because merging is off or the row belongs to another tile. A row
+that joins an open write is not held, and neither is a row whose earlier
+write is acknowledged in the cycle its new write starts. A row that waits
+for a write ID counts once, when it gets its write.
+
+The flag is set at the ``clk`` edge at which the HELD counter counts the row
+and shows in STATUS within three ``pclk`` cycles, like the other flags. A held
+event in the cycle in which a clear takes effect wins, so the flag stays set
+(section Where requests meet). ``presetn`` does not clear it. In A0 bit 4 of
+STATUS always reads 0, and held rows are seen only in HELD.

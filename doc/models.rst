@@ -27,11 +27,23 @@ unacknowledged, or rows out of order), content, beat form, credits, and completi
 every row of its tile is written and acknowledged, or never returned). It also gives the expected status
 flags. A tile's completion is counted in rows, and its byte sum is compared with its beats times the
 popcount of its mask. A zero mask can fit more than one split to the same beats, so the checker then keeps
-every split that fits. ``simulate`` runs the tracker's rules with random timing to make legal traces.
+every split that fits. ``simulate`` runs the tracker's rules (class ``Tracker``) with random timing to make
+legal traces, and puts a ``Held`` event in the trace for every allocation that waits, which the checker counts
+as HELD does.
 
-``tests/test_model.py`` holds 218 cases and ran in 0.4 s. It includes the three index sequences above, a zero
+The A1 stepping is selected with ``a1=True`` on ``Tracker``, ``simulate``, ``Checker`` and ``check_trace``.
+The tracker then stalls a row that must allocate and is not its tile's last while only one slot is free, and
+the checker sets the held flag (STATUS bit 4) on a held event. ``StickyFlags`` steps the STATUS flags one
+``clk`` edge at a time, with an event in the cycle of a clear winning over the clear, and reads 0 in bit 4
+unless ``a1`` is set.
+
+``tests/test_model.py`` holds 289 cases and ran in 0.6 s. It includes the three index sequences above, a zero
 mask, ``ak_bytes`` too high and too low, two tiles completing together, credits and unknown acknowledges,
-and 150 random traces. Swapped or reordered writes on one line must be reported as line order.
+and 150 random traces. Swapped or reordered writes on one line must be reported as line order. For A1 it
+checks that the last free slot goes only to a tile's last row, that a merge still passes with one slot free,
+that the stall ends when a slot frees, 60 random A1 traces, and the held flag's set, clear, reset and an
+event together with a clear. With the A1 stall rule taken out of ``Tracker`` and the clear made to win in
+``StickyFlags``, six of these cases fail (run by hand).
 
 Message model
 -------------
@@ -62,24 +74,34 @@ valid, sent and tile from the table, a hit on an H that is no longer valid is a 
 as tail. Ownership, order and content are checked as in the message model, and the
 liveness property (from every state all rows can be written and all buffers returned) is the deadlock check.
 
+The constant ``A1_STALL`` switches on the A1 stall rule, under which a row in T2 that must allocate and is not
+its tile's last also stalls while ``free_count`` is 1. The A1 runs must find no error, so the tracker must
+still finish every tile while one slot is kept back. At two slots a row that is not the last of its tile waits
+for an empty table. The second A1 run sets ``SLOTS`` to 3, where two slots can be in use while the third is
+kept. With the stall changed to ``free_count`` below 3, which can never end at two slots, the two-slot run
+stops on the liveness property after 1,530 states (run by hand).
+
 Results
 -------
 
-Design runs used 4 threads and runs that must stop used one, with each verifier compiled by
-``cc -O2 -mcx16 -pthread``. ``make model model-test`` took 3 min 2 s in all.
+Design runs used 2 threads and runs that must stop used one, with each verifier compiled by
+``cc -O2 -mcx16 -pthread``. ``make model`` with ``MODEL_THREADS=2`` took 5 min 41 s in all, and
+``make model-test`` under a second.
 
 ======================== ====================================== ============ ======= ===================
 Run                      Constants                              States       Time    Result
 ======================== ====================================== ============ ======= ===================
-messages                                                        22,160,416   86 s    no error
-messages_one_credit      ``CREDITS`` 1                          15,133,784   50 s    no error
-pipeline                                                        347,690      11 s    no error
+messages                                                        22,160,416   157 s   no error
+messages_one_credit      ``CREDITS`` 1                          15,133,784   101 s   no error
+pipeline                                                        347,690      14 s    no error
 messages_byte_completion ``COMPLETE_ON_BYTES``                  71           0 s     counterexample
 pipeline_t1_state        ``T1_FORWARDS_STATE``                  60,541       1 s     counterexample
 pipeline_t1_state_667    same, rows 6, 6, 7                     412          0 s     counterexample
 pipeline_t1_state_676    same, rows 6, 7, 6                     338          0 s     counterexample
-pipeline_t1_state_697    same, rows 6, 9, 7                     853          1 s     counterexample
+pipeline_t1_state_697    same, rows 6, 9, 7                     853          0 s     counterexample
 pipeline_freed_tail      ``CLEAR_TAIL_ON_FREED_HIT``            321,863      8 s     counterexample
+pipeline_a1_stall        ``A1_STALL``                           140,474      5 s     no error
+pipeline_a1_stall_3slots ``A1_STALL``, ``SLOTS`` 3              437,114      25 s    no error
 ======================== ====================================== ============ ======= ===================
 
 A run with a switch set must stop on its named property, or ``make model`` fails.
@@ -140,8 +162,9 @@ We had to settle these points to write the models. The specification carries the
 What the models leave out
 -------------------------
 
-Neither Murphi model covers resets, APB, index arithmetic, the A1 rule that keeps one slot back, or
-``CONTROL.merge_enable`` changing while rows are in flight. The message model has no cycle timing and no
+Neither Murphi model covers resets, APB, index arithmetic, the A1 held flag, or
+``CONTROL.merge_enable`` changing while rows are in flight. The held flag is covered by the reference
+model's tests only. The message model has no cycle timing and no
 T1 and T2, and it lets the drain take the ready slots in any order (FIFO order matters only for fairness).
 It has one byte lane, because every lane follows the same write order. No third tile reuses a buffer;
 instead a returned buffer counts as overwritten at once, so a later staging read of it fails. The pipeline

@@ -227,9 +227,16 @@ F is always written as tail. The first row of the table covers H being freed
 while the row was stalled in T2, and in that case F can be the very slot H,
 so T2 must not clear H's tail after writing F.
 
-Every T2 allocation that waits is a held event, which feeds the HELD counter
-(and the A1 held flag). That includes waits on an open slot, as with merging
-disabled or a row of another tile.
+A held event is a T2 allocation that writes F as waiting, that is, a row that
+advances out of T2 with a new slot while its hit slot H is valid and is not
+acknowledged in that cycle. That includes waits on an open slot, as with
+merging disabled or a row of another tile, as well as waits on a sent slot.
+A miss, a merge, a replace and an allocation whose H is acknowledged in the
+same cycle are not held events, and a row that stalls in T2 makes one held
+event, in the cycle it advances. The tracker registers the event, so
+``held_event`` follows the allocation by one cycle, and passes it through
+``u_held_event_keep``. That net feeds the HELD counter and, in A1, the held
+flag.
 
 Stalls and bypasses
 -------------------
@@ -263,8 +270,10 @@ the pipeline model use exactly these.
    the same set of free slots, so F is valid exactly when ``free_count`` is at
    least 1. A slot freed by an acknowledge joins that set one cycle later.
 
-In A1, rule 4 changes: a row that is not the last of its tile stalls while
-``free_count`` is below 2.
+In A1, rule 4 has a second case. T2 also stalls when it must allocate, the
+row in T2 is not the last of its tile and ``free_count`` is 1, so the last
+free slot is kept for a tile's last row. Everything else in rule 4 holds as
+written (section A1 stepping).
 
 Ready queue
 -----------
@@ -300,7 +309,8 @@ pick and the acknowledge cycle by cycle with the tables and the five rules
 above. Both check that no buffer is released with a row unread, that final
 line content follows row order, that IDs are not reused while in flight, and
 that the tracker does not deadlock. Each model states at its head the size it
-runs at and what it leaves out.
+runs at and what it leaves out. The pipeline model also runs with the A1
+stall rule.
 
 Tile completion
 ===============
@@ -518,6 +528,81 @@ If allocation were computed apart from the stall net, an ECO on the stall
 alone would hold the upstream row while T2 still allocated, writing a new
 slot every time one freed. The T2 advance and STATUS read paths keep at least
 100 ps of setup slack for the spare gates that A1 adds.
+
+A1 stepping
+===========
+
+A1 is a metal-only respin of A0. Its RTL is A0's with one patch, which
+``make a1-sources`` applies to a copy of the sources in ``build/a1/src``, so
+A0's sources stay as they are. The patch touches ``write_tracker`` and
+``apb_regs`` and nothing else. Every gate it adds is a two- or three-input
+function of a kind found in the spare sets, and its three flops fit spare
+flops on ungated leaves, one on ``clk`` and two on ``pclk`` beside the status
+logic. No clock gate is added.
+
+Stall
+-----
+
+A0 stalls T2 on ``t1_valid & allocate & free_none``. A1 widens the last
+term:
+
+.. code-block:: systemverilog
+
+   stall = t1_valid & allocate & (free_none | (free_below_two & ~t1_last))
+
+where ``free_below_two`` is the NOR of ``free_count[5:1]`` and ``t1_last`` is
+the last-row flag of the row in T2. Both are registers, so the new gates sit
+on the early side of the T2 advance path and only the existing input of
+``u_t2_advance_keep`` moves. Because the allocation, the merge, the push, the
+free count, the held event and the upstream hold all read the kept net, the
+stall holds every one of them together, exactly as in A0. A merge or a
+replace needs no slot, so it still passes T2 with one slot or none free.
+
+For example, with SLOTS = 59 and every acknowledge held back, three tiles of
+32 rows on distinct lines fill 58 slots: all 32 rows of the first tile and
+rows 0 to 25 of the second. Row 26 of the second tile then stalls with one
+slot free. In A0 it would take that slot. A last row that reaches T2 with
+one slot free takes it.
+
+The tracker still cannot deadlock while credits and acknowledges return,
+provided SLOTS is at least 2. A row stalled on the last slot waits only for
+slots that are already allocated. Each of them can be sent and acknowledged
+without any row behind the stalled one, so ``free_count`` reaches 2.
+With one slot, a tile of two or more rows would never pass. The pipeline
+model checks this at two and three slots (section Models).
+
+Because a row that is not its tile's last cannot take the last slot, one row
+a cycle needs R ≤ SLOTS − 11 in A1, one cycle less than in A0. The rate
+target is stated at that round trip (section Slot lifetime and round trip).
+
+Held flag
+---------
+
+STATUS bit 4 is the held flag, a sticky flag in ``clk`` like the four error
+flags. A1 widens the flag register, its events and its synchronizers from
+four bits to five, so the held flag is bit 4 of ``status_flags`` and shares
+their update:
+
+.. code-block:: systemverilog
+
+   status_events = {held_event, byte_mismatch_event, zero_mask_event,
+                    unknown_ack_event, credit_overflow_event};
+   status_flags <= core_reset   ? '0
+                 : clear_action ? status_events
+                 :                status_flags | status_events;
+
+``held_event`` is the output of ``u_held_event_keep``, the same net that the
+HELD counter adds, so the flag is set at the edge at which HELD counts the
+row. ``clear_action`` is the one ``clk`` cycle of the CONTROL clear handshake
+in which the flags are cleared. An event in that cycle wins, so the flag
+stays set and no held event is lost. ``core_reset`` clears the flag, and
+``apb_reset`` does not.
+
+The flag reaches ``pclk`` through a fifth ``sync_bit``, whose two stages
+carry no reset, as for the other flags. The read data register takes it as
+bit 4 when ``u_status_read_select_keep`` selects STATUS, so a held event
+shows in STATUS within three ``pclk`` cycles, as an error flag does. In A0
+bit 4 of STATUS is tied to 0.
 
 Floorplan
 =========

@@ -28,6 +28,8 @@ $(eval $(call model_run,pipeline_t1_state_667,pipeline,T1_FORWARDS_STATE=true SE
 $(eval $(call model_run,pipeline_t1_state_676,pipeline,T1_FORWARDS_STATE=true SEQUENCE=2,buffer returned with a row unread))
 $(eval $(call model_run,pipeline_t1_state_697,pipeline,T1_FORWARDS_STATE=true SEQUENCE=3,buffer returned with a row unread))
 $(eval $(call model_run,pipeline_freed_tail,pipeline,CLEAR_TAIL_ON_FREED_HIT=true,write sent while an older write to its line is unacknowledged))
+$(eval $(call model_run,pipeline_a1_stall,pipeline,A1_STALL=true,No error found))
+$(eval $(call model_run,pipeline_a1_stall_3slots,pipeline,A1_STALL=true SLOTS=3,No error found))
 
 # The message model has no cycle but its end, so a state with no enabled rule is a deadlock. The
 # pipeline model always has an idle cycle and is checked by its liveness property instead.
@@ -46,6 +48,8 @@ $(MODEL_DIR)/pipeline_t1_state_667.result: | $(MODEL_DIR)/pipeline_t1_state.resu
 $(MODEL_DIR)/pipeline_t1_state_676.result: | $(MODEL_DIR)/pipeline_t1_state_667.result
 $(MODEL_DIR)/pipeline_t1_state_697.result: | $(MODEL_DIR)/pipeline_t1_state_676.result
 $(MODEL_DIR)/pipeline_freed_tail.result: | $(MODEL_DIR)/pipeline_t1_state_697.result
+$(MODEL_DIR)/pipeline_a1_stall.result: | $(MODEL_DIR)/pipeline_freed_tail.result
+$(MODEL_DIR)/pipeline_a1_stall_3slots.result: | $(MODEL_DIR)/pipeline_a1_stall.result
 
 $(MODEL_DIR)/%.result: model/messages.m model/pipeline.m mk/model.mk
 	@mkdir -p $(MODEL_DIR)

@@ -13,6 +13,8 @@ const
   -- 0 leaves every row free. 1, 2 and 3 fix the first tile to indices 6, 6, 7 or 6, 7, 6 or 6, 9, 7 at
   -- pitch 64, with line 3 as line 0 and line 4 as line 1.
   SEQUENCE: 0;
+  -- A1 stepping: a row that is not its tile's last also stalls while only one slot is free.
+  A1_STALL: false;
 
 type
   slot_t: 0..SLOTS-1;
@@ -115,7 +117,9 @@ end;
 
 function t2_stalls(): boolean;
 begin
-  return t2_allocates() & free_count = 0;
+  if !t2_allocates() then return false; endif;
+  if A1_STALL & !row_last[t2.row] then return free_count < 2; endif;
+  return free_count = 0;
 end;
 
 function t2_target(): slot_t;

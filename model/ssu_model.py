@@ -185,6 +185,11 @@ class Release:
     buffer: int
 
 
+@dataclass(frozen=True)
+class Held:
+    """A T2 allocation that waits behind an older write to its line (the event HELD counts)."""
+
+
 def write_beats(tiles: list[Tile], identifier: int, group: Group) -> list[Beat]:
     tile = tiles[group.tile]
     halves = sorted(group.carried)
@@ -213,15 +218,49 @@ class Flags:
     unknown_ack: bool = False
     zero_mask: bool = False
     byte_mismatch: set = field(default_factory=set)
+    held: bool = False
+
+    def status(self) -> int:
+        """STATUS as read once every flag has reached pclk."""
+        return (int(self.credit_overflow) | int(self.unknown_ack) << 1 | int(self.zero_mask) << 2
+                | int(bool(self.byte_mismatch)) << 3 | int(self.held) << 4)
+
+
+STATUS_FLAGS = ("credit_overflow", "unknown_ack", "zero_mask", "byte_mismatch", "held")
+
+
+class StickyFlags:
+    """STATUS flags in the clk domain, one call of edge() per clock edge.
+
+    A0 has no held flag, so bit 4 stays 0 there. An event in the cycle of a clear wins.
+    """
+
+    def __init__(self, a1: bool = False):
+        self.a1 = a1
+        self.value = 0
+
+    def edge(self, events=(), clear: bool = False, reset: bool = False) -> int:
+        raised = 0
+        for name in events:
+            if name == "held" and not self.a1:
+                continue
+            raised |= 1 << STATUS_FLAGS.index(name)
+        if reset:
+            self.value = 0
+        else:
+            self.value = raised | (0 if clear else self.value)
+        return self.value
 
 
 class Checker:
     """Feed it the east beats, acknowledges, credits and releases in the order seen."""
 
-    def __init__(self, tiles: list[Tile], merge_enable: bool = True, slots: int = 48):
+    def __init__(self, tiles: list[Tile], merge_enable: bool = True, slots: int = 48, a1: bool = False):
         self.tiles = tiles
         self.merge_enable = merge_enable
         self.slots = slots
+        self.a1 = a1
+        self.held = 0
         self.lines = line_sequences(tiles)
         self.sent_points = {line: {0} for line in self.lines}
         self.acked_points = {line: {0} for line in self.lines}
@@ -349,6 +388,11 @@ class Checker:
         else:
             self.credits += 1
 
+    def held_event(self) -> None:
+        self.held += 1
+        if self.a1:
+            self.flags.held = True
+
     def release(self, release: Release) -> None:
         waiting = [position for position, tile in enumerate(self.tiles)
                    if tile.buffer == release.buffer and not self.released[position]]
@@ -380,7 +424,8 @@ class Checker:
     # whole trace
 
     def feed(self, events) -> "Checker":
-        handlers = {Beat: self.beat, Ack: self.ack, Credit: lambda _: self.credit(), Release: self.release}
+        handlers = {Beat: self.beat, Ack: self.ack, Credit: lambda _: self.credit(), Release: self.release,
+                    Held: lambda _: self.held_event()}
         for event in events:
             handlers[type(event)](event)
         return self
@@ -405,8 +450,9 @@ class Checker:
         return self.violations
 
 
-def check_trace(tiles: list[Tile], events, merge_enable: bool = True, slots: int = 48) -> Checker:
-    checker = Checker(tiles, merge_enable, slots).feed(events)
+def check_trace(tiles: list[Tile], events, merge_enable: bool = True, slots: int = 48,
+                a1: bool = False) -> Checker:
+    checker = Checker(tiles, merge_enable, slots, a1).feed(events)
     checker.finish()
     return checker
 
@@ -424,59 +470,107 @@ class Slot:
     tail: bool = True
 
 
+class Tracker:
+    """Slot table with the tracker's merge, wait and stall rules but no timing.
+
+    With a1 set, a row that must allocate and is not its tile's last row also stalls while only one slot
+    is free, so that slot is kept for a last row.
+    """
+
+    def __init__(self, tiles: list[Tile], merge_enable: bool = True, slots: int = 4, a1: bool = False):
+        self.tiles = tiles
+        self.merge_enable = merge_enable
+        self.slots = slots
+        self.a1 = a1
+        self.table: dict[int, Slot] = {}
+        self.ready: list[int] = []
+        self.rows_done = [0] * len(tiles)
+        self.held = 0
+
+    def free_count(self) -> int:
+        return self.slots - len(self.table)
+
+    def is_last(self, ref: RowRef) -> bool:
+        return ref.row == self.tiles[ref.tile].rows - 1
+
+    def hit(self, ref: RowRef):
+        return next((i for i, slot in self.table.items() if slot.tail and slot.line == ref.line), None)
+
+    def merges(self, ref: RowRef) -> bool:
+        hit = self.hit(ref)
+        if hit is None or not self.merge_enable:
+            return False
+        target = self.table[hit]
+        return not target.sent and target.tile == ref.tile
+
+    def stalls(self, ref: RowRef) -> bool:
+        if self.merges(ref):
+            return False
+        free = self.free_count()
+        return free == 0 or (self.a1 and free == 1 and not self.is_last(ref))
+
+    def track(self, ref: RowRef) -> bool:
+        """Pass the row through T2, or leave everything as it was and return False on a stall."""
+        if self.stalls(ref):
+            return False
+        hit = self.hit(ref)
+        if self.merges(ref):
+            target = self.table[hit]
+            if ref.half in target.carried:
+                self.rows_done[ref.tile] += 1
+            target.carried[ref.half] = ref
+            return True
+        identifier = next(i for i in range(self.slots) if i not in self.table)
+        self.table[identifier] = Slot(ref.line, ref.tile, {ref.half: ref})
+        if hit is None:
+            self.ready.append(identifier)
+        else:
+            self.table[hit].tail = False
+            self.table[identifier].waiting = True
+            self.table[identifier].wait_id = hit
+            self.held += 1
+        return True
+
+    def pick(self) -> int:
+        identifier = self.ready.pop(0)
+        self.table[identifier].sent = True
+        return identifier
+
+    def ack(self, identifier: int) -> Slot:
+        slot = self.table.pop(identifier)
+        self.rows_done[slot.tile] += len(slot.carried)
+        for other_id, other in self.table.items():
+            if other.waiting and other.wait_id == identifier:
+                other.waiting = False
+                self.ready.append(other_id)
+        return slot
+
+
 def simulate(tiles: list[Tile], merge_enable: bool = True, slots: int = 4, seed: int = 0,
-             credits: int = EAST_CREDITS, byte_error: dict | None = None) -> list:
-    """Run the tracker's rules with random timing and return the east trace.
+             credits: int = EAST_CREDITS, byte_error: dict | None = None, a1: bool = False) -> list:
+    """Run the tracker's rules with random timing and return the east trace, with a Held event for each
+    allocation that waits.
 
     byte_error maps a write's send number to an amount added to its ak_bytes.
     """
     chooser = random.Random(seed)
     byte_error = byte_error or {}
     sequence = row_sequence(tiles)
-    table: dict[int, Slot] = {}
-    ready: list[int] = []
+    tracker = Tracker(tiles, merge_enable, slots, a1)
     draining: list[Beat] = []
     waiting_ack: dict[int, int] = {}
     owed_credits = 0
-    rows_done = [0] * len(tiles)
     last_tracked = [False] * len(tiles)
     returned = [False] * len(tiles)
     next_row = 0
     writes_sent = 0
     events: list = []
 
-    def free_slot():
-        for identifier in range(slots):
-            if identifier not in table:
-                return identifier
-        return None
-
-    def track(ref: RowRef) -> bool:
-        hit = next((i for i, slot in table.items() if slot.tail and slot.line == ref.line), None)
-        if hit is not None:
-            target = table[hit]
-            if merge_enable and not target.sent and target.tile == ref.tile:
-                if ref.half in target.carried:
-                    rows_done[ref.tile] += 1
-                target.carried[ref.half] = ref
-                return True
-        identifier = free_slot()
-        if identifier is None:
-            return False
-        table[identifier] = Slot(ref.line, ref.tile, {ref.half: ref})
-        if hit is None:
-            ready.append(identifier)
-        else:
-            table[hit].tail = False
-            table[identifier].waiting = True
-            table[identifier].wait_id = hit
-        return True
-
     while True:
         actions = []
         if next_row < len(sequence):
             actions.append("track")
-        if ready and not draining:
+        if tracker.ready and not draining:
             actions.append("pick")
         if draining and credits > 0:
             actions.append("beat")
@@ -485,31 +579,34 @@ def simulate(tiles: list[Tile], merge_enable: bool = True, slots: int = 4, seed:
         if waiting_ack:
             actions.append("ack")
         completed = [t for t in range(len(tiles))
-                     if last_tracked[t] and rows_done[t] == tiles[t].rows and not returned[t]]
+                     if last_tracked[t] and tracker.rows_done[t] == tiles[t].rows and not returned[t]]
         if completed:
             actions.append("release")
         if not actions:
             break
+        if actions == ["track"] and tracker.stalls(sequence[next_row]):
+            raise RuntimeError("untimed tracker stalled with no write outstanding")
         action = chooser.choice(actions)
 
         if action == "track":
             ref = sequence[next_row]
-            if track(ref):
-                if ref.row == tiles[ref.tile].rows - 1:
+            held_before = tracker.held
+            if tracker.track(ref):
+                if tracker.held != held_before:
+                    events.append(Held())
+                if tracker.is_last(ref):
                     last_tracked[ref.tile] = True
                 next_row += 1
         elif action == "pick":
-            identifier = ready.pop(0)
-            slot = table[identifier]
-            slot.sent = True
-            draining = write_beats(tiles, identifier, group_of(slot))
+            identifier = tracker.pick()
+            draining = write_beats(tiles, identifier, group_of(tracker.table[identifier]))
         elif action == "beat":
             beat = draining.pop(0)
             credits -= 1
             owed_credits += 1
             events.append(beat)
             if beat.last:
-                slot = table[beat.id]
+                slot = tracker.table[beat.id]
                 nbytes = len(slot.carried) * tiles[slot.tile].beat_bytes + byte_error.get(writes_sent, 0)
                 waiting_ack[beat.id] = max(nbytes, 0) & 0xFF
                 writes_sent += 1
@@ -520,18 +617,13 @@ def simulate(tiles: list[Tile], merge_enable: bool = True, slots: int = 4, seed:
         elif action == "ack":
             identifier = chooser.choice(sorted(waiting_ack))
             events.append(Ack(identifier, waiting_ack.pop(identifier)))
-            slot = table.pop(identifier)
-            rows_done[slot.tile] += len(slot.carried)
-            for other_id, other in table.items():
-                if other.waiting and other.wait_id == identifier:
-                    other.waiting = False
-                    ready.append(other_id)
+            tracker.ack(identifier)
         else:
             position = chooser.choice(completed)
             returned[position] = True
             events.append(Release(tiles[position].buffer))
 
-    if next_row < len(sequence) or table:
+    if next_row < len(sequence) or tracker.table:
         raise RuntimeError("untimed tracker stopped with rows or slots outstanding")
     return events
 

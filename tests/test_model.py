@@ -10,8 +10,9 @@ import pytest
 sys.path.insert(0, str(Path(__file__).resolve().parents[1] / "model"))
 
 from ssu_model import (  # noqa: E402
-    FULL_MASK, Ack, Beat, Credit, Group, Release, Tile, check_trace, group_at, half_of, line_of,
-    line_partitions, line_sequences, reference_memory, row_address, simulate, write_beats,
+    FULL_MASK, Ack, Beat, Credit, Group, Held, Release, StickyFlags, Tile, Tracker, check_trace, group_at,
+    half_of, line_of, line_partitions, line_sequences, reference_memory, row_address, row_sequence, simulate,
+    write_beats,
 )
 
 
@@ -319,3 +320,126 @@ def test_swapped_writes_on_one_line_fail(seed):
     where_first, where_second = swapped.index(beats[first]), swapped.index(beats[second])
     swapped[where_first], swapped[where_second] = beats[second], beats[first]
     assert has(check_trace(tiles, swapped, merge_enable=False), "line order")
+
+
+# A1 stall rule (pitch 64: index 2k is half 0 of line k)
+
+def tracker_for(indices, slots, a1, merge_enable=True):
+    tiles = [tile_of(indices)]
+    return Tracker(tiles, merge_enable, slots, a1), row_sequence(tiles)
+
+
+def test_a1_keeps_the_last_free_slot_for_a_last_row():
+    tracker, rows = tracker_for([0, 2, 4, 6], slots=3, a1=True)
+    assert tracker.track(rows[0]) and tracker.track(rows[1])
+    assert tracker.free_count() == 1
+    assert not tracker.track(rows[2])
+    assert tracker.free_count() == 1 and len(tracker.ready) == 2
+
+    tracker, rows = tracker_for([0, 2, 4], slots=3, a1=True)
+    assert tracker.track(rows[0]) and tracker.track(rows[1])
+    assert tracker.track(rows[2])
+    assert tracker.free_count() == 0
+
+
+def test_a0_gives_the_last_free_slot_to_any_row():
+    tracker, rows = tracker_for([0, 2, 4, 6], slots=3, a1=False)
+    assert all(tracker.track(row) for row in rows[:3])
+    assert tracker.free_count() == 0
+    assert not tracker.track(rows[3])
+
+
+def test_a1_stall_ends_when_a_slot_frees():
+    tracker, rows = tracker_for([0, 2, 4, 6], slots=3, a1=True)
+    tracker.track(rows[0])
+    tracker.track(rows[1])
+    assert not tracker.track(rows[2])
+    tracker.ack(tracker.pick())
+    assert tracker.track(rows[2])
+    assert tracker.free_count() == 1
+    assert tracker.track(rows[3])
+
+
+def test_a1_merge_passes_with_one_slot_free():
+    # r2 joins r0's open write in half 1 and needs no slot
+    tracker, rows = tracker_for([0, 2, 1, 4, 6], slots=3, a1=True)
+    tracker.track(rows[0])
+    tracker.track(rows[1])
+    assert tracker.track(rows[2])
+    assert tracker.free_count() == 1
+    assert not tracker.track(rows[3])
+
+
+def test_a1_held_row_stalls_on_the_last_free_slot():
+    # with merging off r1 must allocate a write waiting on r0's, and it is not the last row
+    tracker, rows = tracker_for([0, 0, 2], slots=2, a1=True, merge_enable=False)
+    tracker.track(rows[0])
+    assert not tracker.track(rows[1])
+    assert tracker.held == 0
+    tracker, rows = tracker_for([0, 0], slots=2, a1=True, merge_enable=False)
+    tracker.track(rows[0])
+    assert tracker.track(rows[1])
+    assert tracker.held == 1
+
+
+def test_a1_needs_two_slots_for_a_tile_of_two_rows():
+    tiles = [tile_of([0, 2])]
+    assert simulate(tiles, slots=1, seed=0)
+    with pytest.raises(RuntimeError, match="stalled with no write outstanding"):
+        simulate(tiles, slots=1, seed=0, a1=True)
+
+
+@pytest.mark.parametrize("seed", range(60))
+def test_random_a1_traces_pass(seed):
+    chooser = random.Random(seed)
+    tiles = random_tiles(chooser)
+    merge = chooser.random() < 0.7
+    events = simulate(tiles, merge, slots=chooser.randint(2, 6), seed=seed, credits=chooser.randint(1, 4), a1=True)
+    checker = check_trace(tiles, events, merge, a1=True)
+    assert checker.violations == []
+    assert checker.memory == reference_memory(tiles)
+    held = sum(isinstance(event, Held) for event in events)
+    assert checker.held == held
+    assert checker.flags.held == (held > 0)
+    assert checker.flags.status() >> 4 == int(held > 0)
+
+
+# A1 held flag (STATUS bit 4)
+
+def test_held_event_sets_status_bit_4_in_a1_only():
+    tiles = [tile_of([0, 0])]
+    events = simulate(tiles, merge_enable=False, slots=2, seed=0)
+    assert any(isinstance(event, Held) for event in events)
+    assert check_trace(tiles, events, merge_enable=False, a1=True).flags.status() == 0x10
+    a0 = check_trace(tiles, events, merge_enable=False)
+    assert a0.held == 1
+    assert a0.flags.status() == 0
+
+
+def test_held_flag_is_sticky_and_cleared():
+    flags = StickyFlags(a1=True)
+    assert flags.edge() == 0
+    assert flags.edge({"held"}) == 0x10
+    assert flags.edge() == 0x10
+    assert flags.edge(clear=True) == 0
+    assert flags.edge() == 0
+
+
+def test_held_event_wins_over_a_clear_in_the_same_cycle():
+    flags = StickyFlags(a1=True)
+    flags.edge({"held", "unknown_ack"})
+    assert flags.edge({"held"}, clear=True) == 0x10
+    assert flags.edge() == 0x10
+    assert flags.edge(clear=True) == 0
+
+
+def test_held_flag_cleared_by_core_reset():
+    flags = StickyFlags(a1=True)
+    flags.edge({"held"})
+    assert flags.edge({"held"}, reset=True) == 0
+
+
+def test_a0_status_bit_4_reads_0():
+    flags = StickyFlags(a1=False)
+    assert flags.edge({"held", "zero_mask"}) == 0x04
+    assert flags.edge({"held"}, clear=True) == 0
