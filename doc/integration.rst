@@ -6,30 +6,77 @@ Cupola-SSU (``cupola_ssu``) is placed once in every shader core, 144 times on
 the chip, as a hard block in a slot of the core's floorplan. The core
 datapath connects on the west edge, the L1 store path on the east edge, and
 APB, clocks, resets and scan on the north edge. These notes give the chip
-team what it needs to place, power, clock and time the block. What happens
-at the ports is specified in the interface specification, which these notes
-do not repeat.
+team what it needs to place, power, clock and time the block in both of its
+steppings. What happens at the ports is specified in the interface
+specification, which these notes do not repeat.
 
-The block is not signed off yet. The views below can be built from any
-routed database, and every figure in these notes names the flow stage or run
-that it comes from.
+The block is not signed off yet. Every figure below names the run or flow
+stage that it comes from.
+
+Steppings
+=========
+
+A0 is the block as routed and filled in run E17. A1 is a metal-only respin
+of A0. Its flow starts from A0's final database and changes only the wiring
+and the spare cells that A0 already carries, so the outline, the pins, the
+supply straps and the clock trees stay where they are. The change enters at
+the three nets that A0 keeps for it (block specification, section A1
+readiness).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Item
+     - A0
+     - A1
+   * - Database
+     - E17, flow of commit 60e4a1f
+     - ``make a1``, the A1 ECO on A0's final database
+   * - Stall rule
+     - a row that needs a new write waits only while no write ID is free
+     - a row that needs a new write and is not the last of its tile also
+       waits while exactly one ID is free, which keeps the last ID for a
+       tile's last row
+   * - STATUS bit 4
+     - reads 0
+     - ``held``, sticky, set whenever HELD counts a row, cleared by the
+       CONTROL clear and by ``rst_n``
+   * - Ports, offsets, reset values, budgets
+     - as specified
+     - as A0
+   * - Outline, pins, supply pins
+     - below
+     - as A0
+   * - Views
+     - ``make views``, in ``build/views``
+     - ``make views-a1``, in ``build/views_a1``
+
+Both changes are described at the ports in the interface specification,
+section A1 stepping. The sustained rate and the latency of an idle block are
+the same in both steppings. A0 leaves setup slack at the two places where
+the A1 gates go in, 132.8 ps on the T2 advance and 2,566.3 ps on the STATUS
+read select in E17, against the specification's 100 ps.
 
 Views
 =====
 
-``make views`` writes the hand-off views into ``build/views`` (make variable
-``VIEWS_DIR``) from the routed database ``build/flow/final.odb`` (``FLOW_DIR``).
-It never starts a flow run, and it stops with a message when the database is
-missing. Each view also has a target of its own. Every tool session runs on
-``VIEWS_THREADS`` threads (four by default) and leaves its log in
-``build/views/logs``, with run times in ``times.txt``.
+``make views`` writes the A0 views into ``build/views`` (make variable
+``VIEWS_DIR``) from ``build/flow/final.odb`` (``FLOW_DIR``), and then runs
+``make views-a1``, which writes the A1 views into ``build/views_a1``
+(``A1_VIEWS_DIR``) from ``build/flow_a1/final.odb`` (``A1_FLOW_DIR``). The
+targets never start a flow run. Each stops with a message when its database
+is missing, so ``make views`` fails until the A1 database exists, after
+the A0 views are written. Each tool session runs on ``VIEWS_THREADS`` threads
+(four by default) and leaves its log and run time in the ``logs`` folder of
+its views.
 
 .. list-table::
    :header-rows: 1
    :widths: 34 16 50
 
    * - File
-     - Target
+     - Target (A0)
      - Contents
    * - ``cupola_ssu.lef``
      - ``views_lef``
@@ -44,49 +91,39 @@ missing. Each view also has a target of its own. Every tool session runs on
      - extracted parasitics of the routed block
    * - ``cupola_ssu.v``, ``cupola_ssu_pg.v``
      - ``views_netlist``
-     - routed netlist without taps, fillers and decaps and without supplies,
-       and with every cell and its supplies (for LVS)
+     - netlist without taps, fillers and decaps and without supplies, and
+       netlist with every cell and its supplies (for LVS)
    * - ``cupola_ssu_func.sdc``, ``cupola_ssu_shift.sdc``
      - ``views_sdc``
      - the block's constraints for each mode
    * - ``cupola_ssu.gds``
      - ``views_gds``
-     - layout, a copy of ``final.gds`` from the flow's ``gds`` target
+     - layout
+   * - ``a1_eco.tcl``, ``eco/*.patch``
+     - A1 only
+     - the A1 ECO script and the RTL patch that it implements
+
+For A0 the GDS comes from the flow's own ``gds`` target, run with the
+``eco2_route`` stage taken as up to date. For A1 it is a copy of the
+``final.gds`` that ``make a1`` streams. ``make views-a1`` does not build it,
+because that would run the A1 ECO again.
 
 The abstract blocks every layer from M1 to M8 over the whole block, because
 the block uses all of them (M2 to M7 for its signals, M8 for its supply
 straps). An exact copy of its wiring would be large and leave no room that
 the parent could use. A parent wire on M8 would also couple onto our M7
-signals, which the block's own parasitics don't include. So the parent
-routes nothing over the block below M9, and M9 stays free for its supply.
-
-The GDS target runs the flow's own ``gds`` target with the ``eco2_route`` stage
-taken as up to date. It stops when ``eco2_route.odb`` or ``final.def`` is missing
-rather than run that stage, and it writes ``final.gds`` into ``FLOW_DIR``.
+signals, which the block's parasitics don't include. So the parent routes
+nothing over the block below M9, and M9 stays free for its supply.
 
 Each Liberty view is written in an OpenROAD session of its own, with only
-that corner's cell libraries loaded, from the routed database with its
+that corner's cell libraries loaded, from the routed database and its
 extracted parasitics. With both corners in one session, the fast view would
 take the slow clock-to-output delays and hide hold misses at the parent. The
-session reads a copy of ``constraints/func.sdc`` without its
-``set_driving_cell``, generated in ``build/views/work``, because the timing
-model would otherwise add the clock port's driver to every arc. So a view's
-setup and hold arcs, and the clock latency inside every arc, assume an ideal
-transition at the block's input and clock pins. On the globally routed
-database the BUFx2 driver added 50 to 60 ps to the ``clk`` insertion delay
-and to every clock-to-output arc at SS. The arcs carry no OCV derate, because
-``write_timing_model`` leaves the session's derates out (the SS model came
-out byte for byte the same with and without them). The parent's own derates
-apply to the view as to any cell. The register files' extra 10% is missing
-as well, so an arc whose path passes through a register file is that much
-optimistic.
-
-The session extracts the routed wiring and stops if there is nothing to
-extract, as on a database that is not detail-routed. It also stops when a
-driver with at least one load has no parasitics after the SPEF is read.
-Drivers without a load are left out of that check (the spare gates' outputs,
-the clock tree's dummy loads and the unused input ports, 1,663 on the
-globally routed database).
+session reads a copy of the ``func`` constraints without their
+``set_driving_cell``, because the model would otherwise add the clock port's
+driver to every arc. A view's arcs therefore assume an ideal transition at
+the block's input and clock pins. The session stops if there is nothing to
+extract, or if a driver with at least one load has no parasitics.
 
 A view holds every port of the block:
 
@@ -103,7 +140,7 @@ A view holds every port of the block:
        (``rst_n`` and ``presetn`` have setup only)
    * - outputs
      - ``rising_edge`` delay and transition, in tables over the output load
-   * - ``scan_en``
+   * - ``scan_en``, ``scan_in``
      - none, held at 0 by case analysis
    * - ``apb_pwdata[31:3]``, ``td_base[5:0]``, ``td_pitch[5:0]``
      - none, unread
@@ -114,34 +151,62 @@ A view holds every port of the block:
 
 The platform's extraction rules hold a single process corner, so the SS and
 FF parasitics are the same and the two SPEF files differ only in name. The
-SDC files are the committed constraints, copied unchanged. They are the files
-that sign-off reads, and they keep the written reason of every exception. We
-don't write them from a timing session, because there the port delays would
-be frozen to one register pin that the session found nearest the mean clock
-arrival. The copies source the sign-off command's SDC helper, which must be
-installed where they are read.
+SDC files are the committed constraints, copied unchanged, with the written
+reason of every exception. They source the sign-off command's SDC helper,
+which must be installed where they are read.
+
+Checking the views
+==================
+
+``make views-check`` checks the views in ``VIEWS_DIR`` as they stand, and
+``make views-check-a1`` those in ``A1_VIEWS_DIR``. Neither builds a view, and
+a missing view fails the check.
+
+The parent session reads the abstract and one corner's Liberty view into a
+small test top, which places the block in a 232.2 × 124.2 µm die with 13
+parent registers next to pins on every edge and both clocks. It checks that
+the LEF and the Liberty view have the same pins, that every pin has the arcs
+in the table above, and that timing finds a constrained path on both sides
+through every connected pin. The pin check reads the LEF and the GDS with
+KLayout and requires every LEF pin rectangle to be covered by a GDS pin shape
+of the same name on the same layer, with a label inside it, and no GDS pin
+shape or label outside a LEF pin. On E17's views both checks passed at SS
+and FF (record Hand-off views of E17, section Parent session and pin check).
+
+Two things came up in that session that a parent team must know:
+
+* Time the block with propagated clocks. Every arc of the view already holds
+  the block's insertion delay. With ideal clocks OpenSTA takes the view's
+  clock tree delay off the arcs again (the minimum for setup, the maximum for
+  hold and clock to output), as if the block's registers were clocked at its
+  pin.
+* The views carry no on-chip variation. Against the flat sign-off timing of
+  E17, with the same budgets and the sign-off derates applied to the model,
+  clock to output at setup agrees within 11 ps, but the model's hold slack is
+  higher by 16 to 36 ps on average and by up to 95 ps, and its input setup
+  slack by up to 30 ps. A parent derate scales an arc as a whole and does not
+  reach the setup and hold arcs. Until the views carry the derates, the
+  parent must keep that much margin at the block's pins, most of all for
+  hold at FF.
 
 Outline and pins
 ================
 
-The figures in this section come from the floorplan stage
-(``build/flow/floorplan.odb``). The outline is computed from the netlist
-and was fixed with the RTL freeze (record RTL freeze).
+The outline is computed from the netlist and was fixed with the RTL freeze.
+The figures come from the floorplan stage and hold for both steppings.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 60
 
    * - Item
-     - Floorplan stage
+     - Value
    * - die (W = 2H)
      - 189.072 × 94.536 µm
    * - core
      - 1.08 µm in from every die edge
    * - register files
      - one row along the south core edge
-   * - starting utilization
-     - 47.7%
 
 .. list-table::
    :header-rows: 1
@@ -180,8 +245,8 @@ Power
 =====
 
 The supply pins are the M8 straps of the block's grid, running east to west
-over the whole core width. The figures come from the power grid stage
-(``build/flow/pdn.odb``).
+over the whole core width. The figures come from the power grid stage and
+hold for A1, whose ECO leaves the grid alone.
 
 .. list-table::
    :header-rows: 1
@@ -202,10 +267,20 @@ over the whole core width. The figures come from the power grid stage
 
 The block has no M9. We assume that the parent's M9 straps cross every M8
 strap of their net at least every 20 µm, with a via at each crossing. Those
-crossings are the feed points of the block's IR-drop analysis (x = 10, 30,
-up to 170 µm on every strap), never the whole strap. The block keeps its
-static drop within 3% per rail from these points, and the parent's drop down
-to them is part of the parent's own budget, so the two add.
+crossings are the block's supply feed points, at x = 10, 30, up to 170 µm on
+every strap, which gives 72 points on ``VDD`` and 81 on ``VSS``. The
+block's IR analysis holds these points at the ideal supply and never the
+whole strap.
+
+The chip's static IR budget is shared. The block takes the specification's
+limit, 3% per rail (21 mV of 0.7 V on ``VDD``, and the same on ``VSS``),
+measured from the feed points. The parent's drop down to the feed points
+comes out of the parent's own share, so the two add at every cell in the
+block. E17's sign-off run found 9.56 mV (1.37%) on ``VDD`` and 8.37 mV
+(1.20%) on ``VSS``. Both are estimates, because sign-off takes the register
+files' power from the kit's typical view, 5.83 mW at the workload, where the
+specification budgets 2.5 mW for a staging bank and 1.5 mW for the index
+queue.
 
 Clocks
 ======
@@ -214,25 +289,77 @@ Clocks
 (5.0 ns, asynchronous to ``clk``). Both run at 10 ns in ``shift``. Each has
 its own tree inside the block, starting at its pin, and every crossing
 between them is handled inside the block, so the parent needs no relation
-between the two clocks.
+between the two clocks. The A1 gates use spare flops on existing leaves, so
+A1 keeps A0's trees.
 
-The Liberty views give each clock's insertion delay from its pin to the
-registers as the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of
-the ``clk`` and ``pclk`` pins. The same latency is already inside every
-setup, hold and clock-to-output arc, so the parent's timer needs nothing
-more than the view. The parent's tree should deliver ``clk`` to this pin
-early by about the block's insertion delay, so that the block's registers
-switch together with the core datapath and the L1 store path registers next
-to it. The figures are left to the table in section Sign-off status.
+.. list-table:: Insertion delay from the pin to the registers, E17 (ps)
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - Clock
+     - SS, view
+     - SS, mean
+     - FF, view
+     - FF, mean
+   * - ``clk``
+     - 247.6 to 439.8
+     - 371.6
+     - 157.4 to 309.5
+     - 221.1
+   * - ``pclk``
+     - 72.4 to 93.6
+     - 102.7
+     - 47.0 to 61.5
+     - 62.6
+
+The view columns are the ``min_clock_tree_path`` and
+``max_clock_tree_path`` arcs of the Liberty views. The mean columns give
+the arrival at the register nearest the mean of all registers, which
+sign-off takes as the reference for the port budgets. Its early and late
+arrivals differ by about 5% either way (344.5 and 398.7 ps for ``clk`` at
+SS), and sign-off counts a budget from the late one for setup and from the
+early one for hold. The same latency is already inside every setup, hold
+and clock-to-output arc. The parent's tree should deliver ``clk`` to the
+block's pin early by about the mean, so that the block's registers switch
+together with the core datapath and L1 store path registers next to it.
+
+How early matters for hold on the east outputs. In the test top of the
+parent session the capture registers were clocked at the midpoint of the
+view's range plus about 30 ps of clock wire, 63 ps after the early arrival
+of sign-off's reference register at FF. ``st_valid`` and ``st_data[511]``
+then missed hold by 11.3 and 24.8 ps, where sign-off has at least 28.9 ps on
+every east output.
 
 Port timing
 ===========
 
 Each port has a budget, the time that the parent may take outside the block,
-counted from the mean arrival of the block's clock at its registers (west
-360 ps, east 470 ps, APB 2.0 ns in ``func``). The interface specification,
-section Port timing, gives the budgets for both modes and the driver and
-load that they assume. In the Liberty views the budgets appear as the
+counted from the mean arrival of the block's clock at its registers. The
+budgets are the same in both steppings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 20 20
+
+   * - Ports
+     - Clock
+     - ``func``
+     - ``shift``
+   * - ``tw_*``, ``ix_*``, ``td_*``, ``rc_*``
+     - clk
+     - 360 ps
+     - 2.0 ns
+   * - ``st_*``, ``ak_*``
+     - clk
+     - 470 ps
+     - 2.0 ns
+   * - ``apb_*``
+     - pclk
+     - 2.0 ns
+     - 2.0 ns
+
+The interface specification, section Port timing, gives the driver and load
+that the budgets assume. In the Liberty views the budgets appear as the
 setup, hold and clock-to-output arcs of each pin against its clock pin.
 
 Resets
@@ -240,12 +367,13 @@ Resets
 
 ``rst_n`` and ``presetn`` are asynchronous and active low. Each enters a
 reset synchronizer of its own clock, so neither needs a timing relation to
-the block's clocks. The block bounds each pin to one period of its clock and checks no
-hold on it, so in the Liberty views they have a setup arc only. ``rst_n`` is
-the shader core's reset and must reach the block, the core datapath and the
-L1 store path together, because the block's east credits return to their
-full count with it. Each reset must be held low for the minimum length in
-the interface specification, section Resets, with its clock running.
+the block's clocks. The block bounds each pin to one period of its clock and
+checks no hold on it, so in the Liberty views they have a setup arc only.
+``rst_n`` is the shader core's reset and must reach the block, the core
+datapath and the L1 store path together, because the block's east credits
+return to their full count with it. Each reset must be held low for the
+minimum length in the interface specification, section Resets, with its
+clock running. In A1 ``rst_n`` also clears the held flag.
 
 Scan
 ====
@@ -256,18 +384,15 @@ The block is full scan with 17 chains. Chain k runs from ``scan_in[k]`` to
 gate open. It must be 0 in functional operation. The block is timed in two
 modes, ``func`` with ``scan_en`` at 0 and ``shift`` with ``scan_en`` at 1 and
 both clocks at 10 ns. Chain lengths and order are in the block
-specification, section DFT.
+specification, section DFT. The A1 spare flops that come into use stay in
+their chains, so A1's chains come from its own chain report.
 
 Outside shift the parent must hold ``scan_in`` steady, as it holds
-``scan_en`` at 0. The mode ``func`` holds both constant, since with
-``scan_en`` at 0 the scan inputs reach only deselected flop inputs, and the
-block specification gives the scan ports no functional budget.
-
-The Liberty views are of mode ``func`` only. In them ``scan_en`` and
-``scan_in`` have no arcs, because they are held constant, while ``scan_out``
-keeps the arcs of the last flop of each chain. The view does not carry the
-false path to ``scan_out`` in ``func``, so the parent must declare it. A view
-of mode ``shift`` is not written.
+``scan_en`` at 0. The Liberty views are of mode ``func`` only, where both
+are held constant and have no arcs, while ``scan_out`` keeps the arcs of the
+last flop of each chain. The view does not carry the false path to
+``scan_out`` in ``func``, so the parent must declare it. A view of mode
+``shift`` is not written.
 
 Register files
 ==============
@@ -275,68 +400,56 @@ Register files
 The eight staging banks (``fakeregfile_128x64``) and the index queue
 (``fakeregfile_64x64``) have only typical Liberty views in the kit. The block
 uses them at both corners with a 10% derate, so every timing and power
-figure that rests on them is an estimate. The kit has no layout for them,
-so they are empty cells in ``cupola_ssu.gds`` and black boxes to DRC and
-LVS. The chip's GDS merge must allow these empty cells.
-
-Trial run of the targets
-========================
-
-The targets have been run once, on a stand-in for the routed database, to
-test the mechanics. A copy of the globally routed database served as
-``final.odb`` and the last stage's database, with ``final.def`` written from it. The
-abstract, both netlists, the SDC copies and the GDS were written. We checked
-the outline, pins, supply pins and obstructions of the abstract, the cell
-count and supplies of both netlists, and the top cell and size of the GDS.
-Both timing sessions stopped, as they must, because the stand-in has no
-signal wires to extract.
-
-The timing script was then run outside make, with a SPEF of global-route
-estimates in place of the extraction. It wrote both Liberty files. Every
-delay and transition entry of the FF file was below its SS twin (at most 0.62
-of it for clock-to-output), so the fast view carries no slow delays. A copy
-of that SPEF with every 50th net removed stopped the script at the
-annotation check. None of these files is a hand-off view, and figures from
-them appear in these notes only where they describe the method. Extraction
-of detailed wiring, the annotation check on extracted parasitics and a GDS
-with signal wiring have not been run. They wait for the routed database.
+figure that rests on them is an estimate. The Liberty views of the block
+leave that derate out, like the others, so an arc whose path passes through
+a register file is that much optimistic. The kit has no layout for them, so
+they are empty cells in ``cupola_ssu.gds`` and black boxes to DRC and LVS.
+The chip's GDS merge must allow these empty cells.
 
 Sign-off status
 ===============
 
-The block has not passed sign-off. The views are written from whatever
-routed database ``FLOW_DIR`` holds, and until a sign-off run passes they
-carry no sign-off figures. The run that releases the views is named in the
-table below, with its figures.
+Neither stepping has passed sign-off. The A0 figures are E17's, whose
+sign-off verdict is open on the clock-pin slew alone.
 
 .. list-table::
    :header-rows: 1
-   :widths: 46 27 27
+   :widths: 40 36 24
 
    * - Figure
-     - Value
-     - Run
+     - A0 (E17)
+     - A1
    * - sign-off verdict
-     - open
+     - open, clock-pin slew at TT 84.6 ps on 62 of 9,250 pins (limit 60 ps)
      - open
    * - setup slack, ``func``, SS
+     - +4.1 ps
      - open
-     - open
-   * - hold slack, ``func``, FF
-     - open
-     - open
-   * - ``clk`` insertion delay at SS, min and max (Liberty view)
-     - open
-     - open
-   * - ``clk`` insertion delay at FF, min and max (Liberty view)
-     - open
-     - open
-   * - ``pclk`` insertion delay at SS and FF (Liberty view)
-     - open
+   * - hold slack, FF
+     - +2.9 ps, ``func`` and ``shift``
      - open
    * - static IR drop, ``VDD`` and ``VSS``
+     - 9.56 mV and 8.37 mV (estimates)
      - open
+   * - DRC, LVS, routing
+     - clean
      - open
-   * - DRC, LVS, antennas
+   * - views built
+     - ``make views`` from E17
      - open
+   * - ``make views-check``
+     - pass at SS and FF
      - open
+
+Open items
+==========
+
+The items below were open when these notes were written. The paragraph
+after them is kept for the status at release.
+
+* A0: the clock-pin slew, which needs a new run from the tree stage.
+* Both steppings: the views carry no on-chip variation (section Checking the
+  views), and no view of mode ``shift`` is written.
+* A1: the database, its views, its checks and its sign-off figures.
+
+**Status at release, per stepping:** open.
