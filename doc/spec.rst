@@ -439,22 +439,48 @@ Clock tree
 ----------
 
 One ``clk`` tree starts at the middle of the north edge, and one ``pclk`` tree
-at its pin in the east half of that edge. The register files' clock pins are
-taken off ``clk`` before the trees are built and hung afterwards on ungated
-leaves of the register tree, each macro through a buffer of its own beside
-its pins. Its two clock pins load 50 fF, about five leaves' worth of flops,
-so a leaf that carried them directly would break the 60 ps clock slew limit.
-Left to itself the builder gives the macros a tree of their own, clocked well
-ahead of the registers that feed them, and hold repair at their inputs then
-needs thousands of buffers.
+at its pin in the east half of that edge. Each clock pin gets a buffer beside
+it, because the constraints drive the ports with ``BUFx2`` cells, which gave
+104 ps at a root buffer 45 µm away. The register files' clock pins are taken
+off ``clk`` before the trees are built and hung afterwards on ungated leaves
+of the register tree, each pin through a buffer of its own beside it. The two
+pins of a bank load 25 fF each and lie 31 µm apart, so one buffer for both
+left over 60 ps at SS. Clock gates are sized up from the wrapper's ``ICGx1``
+to ``ICGx3``, which is one track wider, because an ``ICGx1`` drove its
+subtree's root buffer with up to 92 ps.
 
-The builder sometimes hangs loads that lie far apart on one net. In R4 one
-leaf of the drain's ``macro_clk`` spread over 86 µm, and a balancing delay
-buffer drove both the index queue's input gate at the west edge and the
-drain's read gate 108 µm east of it, which made ``read_beat`` 75 ps late once
-routed. After the tree is built, a net of the tree whose loads spread over
-more than 70 µm is therefore cut into parts of at most 35 µm, each driven by
-a copy of the net's buffer from the same input net.
+Every pin of both trees is held to a clock-path transition of 60 ps, set in
+both modes' constraints and met at SS. The specification's bar is 60 ps at
+the register clock pins at TT. On the routed trees of R6, pins between 50
+and 80 ps at SS came out 4 to 10% above the same pins at TT, and FF lies
+below TT, so a tree that meets 60 ps at SS meets the bar everywhere.
+An own check reads the slew at every pin of the trees on the final layout,
+in both modes at both corners, and fails where one is over.
+
+The builder meets this only at the trunks, which it buffers every 20 µm.
+Below about 200 registers it forms no clusters and hangs up to 15 registers
+on each net of its last level wherever its sub-region puts them, and its last
+level can spread a few buffers over the width of the macro row. ASAP7's clock
+wires take about 40 ohm per µm once routed, and the router takes a net that
+crosses the macro row's channels over twice its length. In E17 a slot's line
+leaf of 12 registers spread over 34 x 49 µm and reached 89 ps at SS, and a
+last-level net of the drain's ``capture_clk`` (nine leaf buffers over
+52 x 21 µm) routed 190 µm and reached 204 ps. The tree stage therefore bounds
+every net after the builder:
+
+* a net that reaches registers is halved until each group has at most 16
+  registers within 22 µm on either side and 36 µm of width and height
+  together, and each group gets a ``BUFx12f`` in its middle;
+* no sink of any tree net may lie more than 20 µm from its driver. A wider
+  net is split into groups of at most 12 sinks and 16 µm on a side under
+  buffers of their own, and a sink far from the rest gets a repeater every
+  20 µm on the way.
+
+These buffers deepen some branches and not others, by up to nine levels,
+which doubled the spread of register clock arrivals against the builder's
+own tree. Below each net, every branch is then padded at its head with
+buffers to the depth of its deepest sibling, so that every register sees the
+same number of added buffers, as the builder's balancing assumed.
 
 The builder also balances the gated subtrees only coarsely against the
 ungated register tree. In R5 the west input registers behind the tile write

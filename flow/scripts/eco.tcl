@@ -203,6 +203,52 @@ if {$eco_clock_step} {
   puts "ECO: $clock_delays clock delay buffers"
 }
 
+# Clock nets over the clock-path limit
+# The tree stage judges each tree net's reach before legalization, which
+# moved buffers placed over a staging bank up to 12 um. On R7 a few nets
+# then crossed two banks and routed around them, up to 108 ps at SS against
+# the 60 ps limit (global-route estimate). Each clock net with a pin above
+# 90% of the limit gets a buffer in the middle of those far pins, and one
+# more halfway to them where they lie over 20 um from the driver.
+set clock_slew_buffers 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver {}
+  set far {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+      continue
+    }
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    if {[$iterm isInputSignal] && [get_property $pin slew_max] > 54.0} {
+      lassign [$iterm getAvgXY] found x y
+      lappend far [list $pin $x $y $iterm]
+    }
+  }
+  if {$driver eq "" || ![llength $far]} continue
+  set xs [lsort -integer [lmap pin $far {lindex $pin 1}]]
+  set ys [lsort -integer [lmap pin $far {lindex $pin 2}]]
+  set x [expr {([lindex $xs 0] + [lindex $xs end]) / 2.0}]
+  set y [expr {([lindex $ys 0] + [lindex $ys end]) / 2.0}]
+  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins [lmap pin $far {lindex $pin 0}] \
+    -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
+    -buffer_name ${eco_stage}_clock_slew_$clock_slew_buffers -net_name ${eco_stage}_clock_slew_net_$clock_slew_buffers
+  incr clock_slew_buffers
+  lassign [$driver getLocation] driver_x driver_y
+  set distance [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu)}]
+  if {$distance > 20.0} {
+    # The buffer's name gets a suffix, so it is found as the far pins' new driver.
+    set buffer [[[[lindex $far 0 3] getNet] getFirstOutput] getInst]
+    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins [get_pins [$buffer getName]/A] \
+      -location [list [expr {($x + $driver_x) / 2.0 / $dbu}] [expr {($y + $driver_y) / 2.0 / $dbu}]] \
+      -buffer_name ${eco_stage}_clock_slew_$clock_slew_buffers -net_name ${eco_stage}_clock_slew_net_$clock_slew_buffers
+    incr clock_slew_buffers
+  }
+  puts [format "ECO: clock net %s, %d pins over 54 ps, %.1f um from the driver" [$net getName] [llength $far] $distance]
+}
+puts "ECO: $clock_slew_buffers buffers on clock nets"
+
 # Slew on the extracted wires
 # repair_design judges slew by its own wire estimate, and on R5's extracted
 # wires it left 47 pins over the limit, most on one select net of 38 loads

@@ -99,12 +99,12 @@ platform, Yosys with `read_slang`, KLayout, Verilator, Icarus Verilog, rumur
 
 The test command, which continuous integration runs:
 
-    make ci
+    make -j 3 ci
 
 It runs the reference model's tests, `signoff run signoff/cupola_ssu.toml
 --only lock,design,bench,mutants,coverage`, the flow from synthesis through
 placement, `signoff run --early` on the placed database and the floorplan
-check. Other targets:
+check. The sign-off groups and the flow run side by side. Other targets:
 
 | Target | Does |
 |---|---|
