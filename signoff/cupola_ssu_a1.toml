@@ -1,0 +1,121 @@
+# Cupola-SSU A1: the metal-only stepping, judged against A0's final database
+include = ["signoff/cupola_ssu.limits.toml", "signoff/cupola_ssu.power.toml"]
+design = "design_a1.json"
+patience = 4
+
+# A1's results (make a1, make a1-synth), and the A0 database they start
+# from. A copy of A0 is named with -D a0=FOLDER.
+[vars]
+flow = "build/flow_a1"
+a0 = "build/flow"
+
+[files]
+synth = "$flow/synth/1_2_yosys.v"
+odb = "$flow/final.odb"
+gds = "$flow/final.gds"
+
+# Metal-only change
+# Spare cells and wiring only, so every cell, the tree and all layers below
+# M1 stay as A0 left them.
+[frozen]
+start = "$a0/final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
+reason = "A1 is made with A0's spare cells and metal alone on the same masks below M1"
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+# Staging banks and index queue: the kit's typical-only views, own behavioural models
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["macros/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["macros/fakeregfile_64x64.v"]
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and chains stitched after placement"
+
+# Power
+[power]
+workload = "test=workload,seed=1"
+mode = "func"
+
+# Ports that the function leaves constant or unread
+[[allow]]
+what = "constant_output"
+names = ["st_addr[0]", "st_addr[1]", "st_addr[2]", "st_addr[3]", "st_addr[4]", "st_addr[5]"]
+reason = "a beat carries one 64-byte half line, so the byte offset in st_addr is always zero"
+
+[[allow]]
+what = "unread_input"
+names = ["td_base[0]", "td_base[1]", "td_base[2]", "td_base[3]", "td_base[4]", "td_base[5]", "td_pitch[0]", "td_pitch[1]", "td_pitch[2]", "td_pitch[3]", "td_pitch[4]", "td_pitch[5]"]
+reason = "rows are addressed in 64-byte units, so the low six bits of base and pitch are ignored as the interface specifies"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata[3]", "apb_pwdata[4]", "apb_pwdata[5]", "apb_pwdata[6]", "apb_pwdata[7]", "apb_pwdata[8]", "apb_pwdata[9]", "apb_pwdata[10]", "apb_pwdata[11]", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "CONTROL is the only writable register and has three bits"
+
+# Clock crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.clear_request", "u_apb_regs.snapshot_request", "u_apb_regs.control_merge_enable"]
+reason = "handshake requests and the quasi-static merge enable from pclk, each into a sync_bit in clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.clear_acknowledge", "u_apb_regs.snapshot_acknowledge", "u_apb_regs.status_flags"]
+reason = "handshake acknowledges and the sticky STATUS flags from clk, each into a sync_bit in pclk"
+
+# The A1 held flag is a spare flop whose output net the ECO names.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.held_flag_n"]
+reason = "the A1 held flag (STATUS bit 4), sticky in clk, into two spare pclk flops that stand for u_held_flag_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.rows_snapshot", "u_apb_regs.writes_snapshot", "u_apb_regs.held_snapshot", "u_apb_regs.tiles_snapshot"]
+to = ["u_apb_regs.rows_copy", "u_apb_regs.writes_copy", "u_apb_regs.held_copy", "u_apb_regs.tiles_copy"]
+reason = "counter snapshots stay stable from their acknowledge until the next snapshot, and pclk loads them only once the synchronised acknowledge is seen"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "shader core reset, asynchronous to clk, into reset_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+modes = ["func"]
+reason = "APB reset, asynchronous to pclk, into reset_sync"
