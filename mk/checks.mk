@@ -50,7 +50,7 @@ spares-check:
 # Clock-path transition at every pin of the trees, on the final layout's
 # extracted wires, in both modes at both corners
 CLOCK_SLEW_DB ?= $(FLOW_DIR)/final.odb
-CLOCK_SLEW_SPEF ?= $(FLOW_DIR)/objects/eco2.spef
+CLOCK_SLEW_SPEF ?= $(FLOW_DIR)/objects/eco3.spef
 
 .PHONY: clock-slew
 clock-slew:

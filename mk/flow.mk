@@ -46,7 +46,7 @@ define stamp_recipe
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: FORCE synth module_stat floorplan pdn scan_swap spares place scan_stitch cts global_route route eco eco_route eco2 eco2_route gds power_sources timing_report check_floorplan
+.PHONY: FORCE synth module_stat floorplan pdn scan_swap spares place scan_stitch cts global_route route eco eco_route eco2 eco2_route eco3 eco3_route gds power_sources timing_report check_floorplan
 
 # Synthesis
 synth_inputs = $(VERILOG_FILES) $(flow_root)/flow/config.mk $(flow_root)/constraints/func.sdc
@@ -94,6 +94,8 @@ $(eval $(call flow_stage,eco,route,$(flow_root)/constraints/func.sdc $(flow_root
 $(eval $(call flow_stage,eco_route,eco,$(flow_root)/constraints/func.sdc $(flow_root)/flow/scripts/corners.tcl))
 $(eval $(call flow_stage,eco2,eco_route,$(flow_root)/constraints/func.sdc $(flow_root)/flow/scripts/corners.tcl $(flow_root)/flow/scripts/eco.tcl))
 $(eval $(call flow_stage,eco2_route,eco2,$(flow_root)/constraints/func.sdc $(flow_root)/flow/scripts/corners.tcl $(flow_root)/flow/scripts/eco_route.tcl))
+$(eval $(call flow_stage,eco3,eco2_route,$(flow_root)/flow/scripts/corners.tcl))
+$(eval $(call flow_stage,eco3_route,eco3,$(flow_root)/constraints/func.sdc $(flow_root)/flow/scripts/corners.tcl $(flow_root)/flow/scripts/eco_route.tcl))
 
 # GDS
 # KLayout reads the LEFs by paths relative to the DEF's folder, so the
@@ -104,7 +106,7 @@ klayout_lefs = $(platform_dir)/lef/asap7_tech_1x_201209.lef \
 	$(platform_dir)/lef/fakeregfile_128x64.lef $(platform_dir)/lef/fakeregfile_64x64.lef
 cell_gds = $(foreach vt,L R SL,$(platform_dir)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-$(FLOW_DIR)/final.gds: $(FLOW_DIR)/eco2_route.odb
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/eco3_route.odb
 	@echo "== gds"
 	@mkdir -p $(flow_work)/objects
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(platform_dir)/KLayout/asap7.lyt \

@@ -25,7 +25,7 @@ views_patches = $(patsubst eco/%,$(VIEWS_DIR)/eco/%,$(wildcard eco/*.patch))
 views_eco_files = $(VIEWS_DIR)/a1_eco.tcl $(views_patches)
 else
 views_flow_dir = $(FLOW_DIR)
-views_final_stage = eco2_route
+views_final_stage = eco3_route
 views_eco_files =
 endif
 

@@ -109,7 +109,7 @@ check. The sign-off groups and the flow run side by side. Other targets:
 | Target | Does |
 |---|---|
 | `make signoff` | the flow from synthesis to GDS where its inputs changed, the whole `signoff` run, then the own checks (hours) |
-| `make synth floorplan pdn scan_swap spares place scan_stitch cts global_route route eco eco_route eco2 eco2_route gds` | one flow stage each, restarting from the stage whose inputs changed |
+| `make synth floorplan pdn scan_swap spares place scan_stitch cts global_route route eco eco_route eco2 eco2_route eco3 eco3_route gds` | one flow stage each, restarting from the stage whose inputs changed |
 | `make views` | hand-off views from the final database (see the integration notes) |
 | `make model` | both Murphi models, outside CI (about three minutes) |
 | `make bench` | every bench run under Verilator |
