@@ -447,9 +447,14 @@ Open items
 The items below were open when these notes were written. The paragraph
 after them is kept for the status at release.
 
-* A0: the clock-pin slew, which needs a new run from the tree stage.
+* A0: setup at SS in ``func`` misses by 19.0 ps on three endpoints, from
+  ``td_valid`` to a descriptor table clock gate's enable, and the spare
+  cells are 1.90% of the final cell area against 2 to 3%, with one window
+  lacking a spare BUF (run E18). The clock-pin slew is met (23.7 ps at TT).
+* A0: the views have not been built from E18's database.
 * Both steppings: the views carry no on-chip variation (section Checking the
   views), and no view of mode ``shift`` is written.
-* A1: the database, its views, its checks and its sign-off figures.
+* A1: tried on E17 only, where setup at SS missed by 26.8 ps on the T2
+  advance; its database, views and sign-off on E18 are open.
 
 **Status at release, per stepping:** open.

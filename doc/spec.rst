@@ -482,6 +482,12 @@ own tree. Below each net, every branch is then padded at its head with
 buffers to the depth of its deepest sibling, so that every register sees the
 same number of added buffers, as the builder's balancing assumed.
 
+The stage judges reach before it legalizes, so a buffer that it or the
+builder put over a staging bank can end up to 12 µm away, on the far side
+of the bank from its loads. The first timing ECO round therefore buffers
+every clock net with a pin above 54 ps on the extracted wires. On R7 that
+took 18 buffers on 10 nets.
+
 The builder also balances the gated subtrees only coarsely against the
 ungated register tree. In R5 the west input registers behind the tile write
 gate were clocked about 40 ps before the median of all port registers and

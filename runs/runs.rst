@@ -518,6 +518,30 @@ the trend.
      - 51,609
      - 8,133
      - 57.9%
+   * - R7
+     - bd261a1
+     - 59
+     - tree stage bounding every clock net, judged at global route (estimate)
+     - +16.2 (SS, global route)
+     - 0
+     - +5.2 FF
+     - none
+     -
+     -
+     -
+     -
+   * - E18
+     - 0f36c92
+     - 59
+     - ``make signoff`` on R7: route (9 markers), three ECO rounds, whole sign-off run and own checks
+     - −19.0 (sign-off, SS)
+     - −26.0
+     - +2.7 FF
+     - none
+     - clean (router, DRC, LVS)
+     - 55,151
+     - 9,021
+     - 64.2%
 
 Records: ``first_synthesis.rst`` (P4 and S59, the slot count and the
 outline), ``spare_windows.rst`` (P4 and P5, spares in every window),
@@ -530,5 +554,7 @@ sign-off, the register files' clock buffers), ``route_r4.rst`` (R4, E3
 and the sign-off run on R4), ``route_r5.rst`` (E4, E5a to E5d, R5, E6 and the
 fixes before R5) and ``eco_r5.rst`` (E7 to E17, the ECO on R5 and the
 whole sign-off runs on it), ``views_e17.rst`` (the hand-off views of E17), ``tree_r6a.rst`` (R6a, the
-tree stage with split register leaves). The picture ``p06_place.png``
+tree stage with split register leaves), ``tree_r7.rst`` (R7 and E18, every
+clock net bounded, and the whole sign-off run on it) and ``a1_eco.rst`` (the
+A1 ECO tried on E17). The picture ``p06_place.png``
 shows P6 with the straps above M4 hidden.

@@ -8,65 +8,78 @@ returns each tile buffer to the core once every row is written. The block is
 one flat level, `cupola_ssu`, in ASAP7 at 1.06 GHz, with nine register-file
 macros (eight staging banks and the index queue) and a 59-slot write tracker.
 
-![Routed layout of run E14, M4 to M7](runs/e14_layout.png)
+![Floorplan of run R7: die and core outline, the macro row, cell density and the M6 and M7 wiring](runs/r7_floorplan.png)
 
-Run E14 (flow of commit 4464491), the routed and filled block after its
-two ECO rounds, which E17 repeated exactly, with only the M4 to M7 wiring drawn. M7 (the upright
-strokes) gathers over the write tracker in the middle of the band, and
-the regular upright bars are the M7 supply straps.
+Run R7 (flow of commit 0f36c92), routed and filled after its three ECO
+rounds: the die and core outline, the register-file row on the south edge
+(index queue, then the staging banks in facing pairs), standard-cell density
+in four shades of blue in 2 µm bins, and the M6 and M7 wiring drawn faintly.
+The dense region in the middle of the band is the write tracker.
 
 ## Status
 
 The RTL is frozen (`runs/rtl_freeze.rst`). The design is **not signed off**.
 
-The block is R5's flow to detailed routing (`runs/route_r5.rst`) followed
-by two ECO rounds on the routed database (`runs/eco_r5.rst`). The first
-round delays the clock gates whose port registers are early, buffers nets
-whose extracted slew is near the limit and repairs timing. The second
-repairs the routed first round on its own extracted wires. The ECO's
-detailed route drops the clock nets' non-default rule, which only the
-route stage needs.
+E18 is the whole run of R7 in a fresh checkout. `make signoff NUM_CORES=12`
+started at commit bd261a1; the checkout was moved to 3b8652f before the ECO
+stage began and stopped after the second ECO round, and `make signoff
+NUM_CORES=12 SIGNOFF_JOBS=14` at 0f36c92 then found every earlier stage's
+stamp matching its inputs and ran the third round, the GDS, sign-off and the
+own checks. The placed database came out byte for byte as E17's. The tree
+stage now bounds every clock net (`runs/tree_r7.rst`): register leaves of at
+most 16 registers within 22 µm, no tree sink more than 20 µm from its
+driver, a buffer for each macro clock pin and at each clock port, clock gates
+sized to `ICGx3`, and the added levels balanced. Both modes' constraints
+hold every pin of the clock trees to 60 ps, and an own check reads that
+limit at every tree pin on the final layout. The ECO now has three rounds;
+the first also buffers clock nets whose extracted slew is near the limit,
+and the third reroutes the nets of the second round's last router markers.
 
-`make signoff NUM_CORES=12` ran in a fresh checkout of commit 60e4a1f
-(E17). The stages up to routing matched their stamps from the build folder
-of earlier sessions (R5), so the two ECO rounds, the GDS, the whole
-sign-off run and the own checks ran. Both ECO rounds repeated E10 and E14
-exactly, and `runs/signoff.csv` holds the sign-off figures of E17. Every
-check passed except the clock-pin slew, which stands in
-`signoff/pending`: 84.6 ps at TT against 60 ps on 62 of 9,250 pins, most
-on leaves of the tracker's slot line gates. The tree builder hangs up to
-15 of a slot's line registers on one net over about 35 × 50 µm, and such a
-leaf takes over 100 µm of wire once routed. It needs a change in the tree
-stage and a new run from there. A first try, which copied the leaf
-buffers, was withdrawn (R6a, `runs/tree_r6a.rst`). `make views` built every hand-off view
-from E17 (`runs/views_e17.rst`).
+Sign-off gave **SIGNOFF FAIL** with two failed checks. The clock-pin slew
+is closed: 23.7 ps at TT at worst against 60 ps, and the `clocks` check
+failed only because its pending row was still listed (now removed). Setup
+at SS in `func` misses by 19.0 ps on 3 endpoints, from `td_valid` to a
+descriptor table clock gate's enable, and stands in `signoff/pending`. The figures below are E18's; `runs/signoff.csv` holds
+its sign-off figures.
+
+The A1 stepping has its RTL and bench as patches in `eco/`, its model and
+Murphi runs, its ECO stage (`make a1`), sign-off configuration and layer
+comparison, tried on E17 (`runs/a1_eco.rst`): equivalence, frozen layers
+and placement, DRC and LVS pass, and setup misses by 26.8 ps on the T2
+advance; A1 has not been run on R7. `make views` builds A0's and A1's views
+and `make views-check` reads them into a parent session
+(`runs/views_e17.rst`); they have not been built from R7.
 
 | Target (the specification's) | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 0.943 ns, setup slack ≥ 0 | +4.1 ps | E17, sign-off |
-| Hold | slack ≥ 0 | +2.9 ps FF, `func` and `shift` | E17, sign-off |
-| Port registers within 5% of the mean clock arrival | 47.15 ps | 28.6 ps at SS (R5 before its ECO: 61.3 ps) | E17, sign-off |
-| Clock-pin slew at TT | 60 ps | 84.6 ps on 62 of 9,250 pins | E17, sign-off |
-| Slew, capacitance | Liberty limits | pass | E17, sign-off |
-| Placed standard cells (taps aside) | about 50,000 | 51,609 | E17, sign-off |
-| Starting utilization | 48% | 47.7% computed, 48.5% placed | R5 |
-| Final utilization | | 57.9% of the row area (sign-off, with taps and macros: 62.0%) | E17, own check |
-| Die (fixed at RTL freeze) | W = 2H | 189.072 × 94.536 µm, 17,874.1 µm² | F1 |
-| SLVT share of cells | at most 28% | 10.57% | E17, own check |
-| Spare cells | 2 to 3% of cell area, a set in every 25 µm window | 2.11%, 32 of 32 windows | E17, own check |
-| Setup slack left for the A1 gates (T2 advance, STATUS read) | 100 ps | 132.8 ps, 2,566.3 ps | E17, own check |
-| Index to first beat | at most 16 cycles | 12 | bench `latency`, E17 sign-off |
-| Sustained rate at R = SLOTS − 11 | at least 1,000 rows per 1,000 cycles | 1,000 | bench `workload`, E17 sign-off |
-| Coverage, mutants, bench on RTL and netlists | sign-off bars | pass | E17, sign-off |
-| Equivalence, crossings, structure | sign-off bars | pass | E17, sign-off |
-| Static IR drop per rail | at most 3% (21.0 mV) | VDD 9.56 mV (1.37%), an estimate | E17, sign-off (map from E11) |
-| DRC, LVS, routing | clean | clean | E17, sign-off |
+| Core clock at SS, 0.63 V, 100 C | 0.943 ns, setup slack ≥ 0 | **−19.0 ps** in `func` on 3 endpoints (`shift`: +777.2 ps) | E18, sign-off |
+| Hold | slack ≥ 0 | +2.7 ps FF, `func` and `shift` | E18, sign-off |
+| Port registers within 5% of the mean clock arrival | 47.15 ps | 40.8 ps at SS, 31.3 ps at TT, 26.1 ps at FF | E18, sign-off |
+| Clock-pin slew at TT | 60 ps | 23.7 ps at worst, 0 of 9,250 pins over (E17: 84.6 ps) | E18, sign-off |
+| Clock-path transition, every tree pin, SS and FF, both modes | 60 ps (constraints) | pass | E18, own check and sign-off `electrical` |
+| Slew, capacitance | Liberty limits | pass | E18, sign-off |
+| Placed standard cells (taps aside) | about 50,000 | 55,151 | E18, sign-off |
+| Starting utilization | 48% | 47.7% computed, 48.5% placed | R5 (R7's placement is the same) |
+| Final utilization | | 64.2% of the row area (sign-off, with taps and macros: 67.1%) | E18, own check |
+| Die (fixed at RTL freeze) | at most 17,874.2 µm², W = 2H | 189.072 × 94.536 µm, 17,874.1 µm² | F1, E18 sign-off |
+| SLVT share of cells | at most 28% | 10.29% | E18, own check |
+| Spare cells | 2 to 3% of cell area, a set in every 25 µm window | **1.90%**, 31 of 32 windows | E18, own check |
+| Setup slack left for the A1 gates (T2 advance, STATUS read) | 100 ps | 113.5 ps, 2,562.7 ps | E18, own check |
+| Index to first beat | at most 16 cycles | 12 | bench `latency`, E18 sign-off |
+| Sustained rate at R = SLOTS − 11 | at least 1,000 rows per 1,000 cycles | 1,000 | bench `workload`, E18 sign-off |
+| Coverage, mutants, bench on RTL and netlists | sign-off bars | pass | E18, sign-off |
+| Equivalence, crossings, structure | sign-off bars | pass | E18, sign-off |
+| Static IR drop per rail | at most 3% (21.0 mV) | VDD 10.44 mV (1.49%), an estimate | E18, sign-off |
+| DRC, LVS, routing | clean | clean | E18, sign-off |
 
-The own checks (floorplan, utilization, four-state reset check on the RTL
-and the final netlist, scan shift through all 17 chains, A1 readiness and
-slack, SLVT share and spares) passed on E17 within `make signoff`. The
-run table and a record of
-each run that decided something are in `runs/`. Figures that rest on the
+The own checks of `make signoff` (floorplan, utilization, clock-path
+transition at every tree pin, four-state reset check on the RTL and the
+final netlist, scan shift through all 17 chains, A1 readiness and slack,
+SLVT share) passed on E18 except the spares check, which stands in
+`signoff/pending`: the spares are 1.90% of the final cell area, which the
+tree stage grew, and the legalizer moved the BUF spares of one window into
+its neighbour. The run table and a record of each run that decided
+something are in `runs/`. Figures that rest on the
 register files' typical-only views and behavioural models are estimates.
 Sign-off takes each register file's power from the kit's typical Liberty
 view, 5.83 mW at the workload, where the specification budgets 2.5 mW for a
