@@ -451,7 +451,6 @@ after them is kept for the status at release.
   ``td_valid`` to a descriptor table clock gate's enable, and the spare
   cells are 1.90% of the final cell area against 2 to 3%, with one window
   lacking a spare BUF (run E18). The clock-pin slew is met (23.7 ps at TT).
-* A0: the views have not been built from E18's database.
 * Both steppings: the views carry no on-chip variation (section Checking the
   views), and no view of mode ``shift`` is written.
 * A1: tried on E17 only, where setup at SS missed by 26.8 ps on the T2

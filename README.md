@@ -48,7 +48,8 @@ comparison, tried on E17 (`runs/a1_eco.rst`): equivalence, frozen layers
 and placement, DRC and LVS pass, and setup misses by 26.8 ps on the T2
 advance; A1 has not been run on R7. `make views` builds A0's and A1's views
 and `make views-check` reads them into a parent session
-(`runs/views_e17.rst`); they have not been built from R7.
+(`runs/views_e17.rst`). A0's views were built from E18 and passed
+`views-check` (parent session at SS and FF, LEF pins against the GDS).
 
 | Target (the specification's) | Limit | Measured | Run |
 |---|---|---|---|
@@ -112,7 +113,7 @@ platform, Yosys with `read_slang`, KLayout, Verilator, Icarus Verilog, rumur
 
 The test command, which continuous integration runs:
 
-    make -j 3 ci
+    make ci
 
 It runs the reference model's tests, `signoff run signoff/cupola_ssu.toml
 --only lock,design,bench,mutants,coverage`, the flow from synthesis through
