@@ -46,7 +46,10 @@ The A1 stepping has its RTL and bench as patches in `eco/`, its model and
 Murphi runs, its ECO stage (`make a1`), sign-off configuration and layer
 comparison, tried on E17 (`runs/a1_eco.rst`): equivalence, frozen layers
 and placement, DRC and LVS pass, and setup misses by 26.8 ps on the T2
-advance; A1 has not been run on R7. `make views` builds A0's and A1's views
+advance. On E18 the same stage, with the fix that the E17 tries led to,
+meets every A1 path in the flow's timing (T2 advance +52.4 ps), its layer
+comparison is clean and its 17 chains shift; A1's own sign-off run has not
+been made. `make views` builds A0's and A1's views
 and `make views-check` reads them into a parent session
 (`runs/views_e17.rst`). A0's views were built from E18 and passed
 `views-check` (parent session at SS and FF, LEF pins against the GDS).
