@@ -121,7 +121,12 @@ The test command, which continuous integration runs:
 It runs the reference model's tests, `signoff run signoff/cupola_ssu.toml
 --only lock,design,bench,mutants,coverage`, the flow from synthesis through
 placement, `signoff run --early` on the placed database and the floorplan
-check. The sign-off groups and the flow run side by side. Other targets:
+check. On a clean clone of commit 5e8c47b, `.ci/run` took 1,263 s, with
+other runs on the machine for its first half (8b9f72e: 1,481 s beside a
+12-core flow run). Running the sign-off groups and the flow side by side
+with `make -j 3 ci` ran the synthesis of OpenROAD-flow-scripts twice at
+once, and one run read the other's half-written memory report, so CI stays
+serial. Other targets:
 
 | Target | Does |
 |---|---|
