@@ -527,8 +527,13 @@ one spare scan flop on a ``clk`` leaf. Windows with ``pclk`` leaves also get a
 ``pclk`` spare flop, and at least four ``pclk`` spares sit beside the status
 logic for the A1 flag. Spare flops hang on existing ungated clock leaves and
 sit in the scan chains, so A1 can use them without touching the tree. Spares
-are placed after global placement with their inputs tied, and count towards
-utilization.
+are placed after a trial global placement with their inputs tied, and count
+towards utilization. The share is judged on the final layout, so the sets are
+sized for the final cell area. The clock tree, repair and hold buffers add
+about 35% to the cell area after the spares stage (E18), so the spares stage
+aims at 2.5% of 1.35 times its own area, about 3.3% when it runs. Once the
+place stage has legalized them, spares are fixed, so later legalization
+cannot move them out of their windows.
 
 A1 readiness
 ============

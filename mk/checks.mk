@@ -10,7 +10,7 @@ XCHECK_NETLIST ?= $(FLOW_DIR)/1_2_yosys.v
 A1_SYNTH_DB ?= $(FLOW_DIR)/1_synth.odb
 A1_PLACED_DB ?= $(FLOW_DIR)/place.odb
 SLVT_DB ?= $(FLOW_DIR)/place.odb
-SPARES_DB ?= $(FLOW_DIR)/place.odb
+SPARES_DB ?= $(FLOW_DIR)/final.odb
 
 # The databases are not prerequisites, so a check never starts a flow run.
 # A missing result fails the check.

@@ -41,6 +41,12 @@ connect_supplies
 detailed_placement
 check_placement -verbose
 
+# Spares stay where they are from here on. On E18 the later legalization
+# steps of the tree stage moved three spare BUFs out of their window.
+foreach inst $spares {
+  $inst setPlacementStatus FIRM
+}
+
 # Every new cell on the supplies
 check_power_grid -net VDD
 check_power_grid -net VSS

@@ -114,11 +114,17 @@ for {set column 0} {$column < $columns} {incr column} {
 set windows [lsort -real -decreasing -index 1 $windows]
 
 # Sets in each window
-# The share is 2.5% of the standard-cell area with spares included, rounded
-# to whole sets. Every window gets an equal number, and the rest go to the
-# windows with the most logic.
+# The share is 2.5% of the final standard-cell area with spares included,
+# rounded to whole sets. The clock tree, repair and hold buffers come later:
+# on E18 they took the cell area from 6,573 um2 here to 8,850 um2 (spares
+# aside), and sets sized for this stage's area fell to 1.90% of the final
+# area. The sets are therefore sized for 1.35 times this area, which keeps
+# the final share within 2 to 3% for growth between about 1.1 and 1.6 times.
+# Every window gets an equal number, and the rest go to the windows with the
+# most logic.
 set share 0.025
-set total_sets [expr {max([llength $windows], int(round($share / (1.0 - $share) * $cell_area / $set_area)))}]
+set growth 1.35
+set total_sets [expr {max([llength $windows], int(round($share / (1.0 - $share) * $growth * $cell_area / $set_area)))}]
 set per_window [expr {$total_sets / [llength $windows]}]
 set extra [expr {$total_sets % [llength $windows]}]
 
@@ -268,16 +274,22 @@ foreach entry $windows {
     # Sets of one window stack around the logic's centre. A set that is
     # wider than the window's widest row piece (a pin channel between
     # banks) is split over successive rows, so that it stays in the window.
+    # Runs keep 1 um from the window's sides, because legalization moves
+    # them by up to a few sites. On E18 the BUF spares of window 4 0 stood
+    # at its west edge and ended in window 3 0.
     lassign [dict get $bounds $key] window_left window_bottom window_right window_top
-    set room [window_room $window_left $window_right $window_bottom $window_top]
+    set margin [expr {int(1.0 * $dbu)}]
+    set inner_left [expr {$window_left + $margin}]
+    set inner_right [expr {$window_right - $margin}]
+    set room [window_room $inner_left $inner_right $window_bottom $window_top]
     set groups [split_run $cells $room]
     set pitch [expr {([llength $groups] + 1) * [$flop_master getHeight]}]
     set offset [expr {($index - ($count - 1) / 2.0) * $pitch}]
     set spot_y [expr {min(max($centre_y + $offset, $window_bottom), $window_top - [$flop_master getHeight])}]
     foreach group $groups {
       set width [run_width $group]
-      set x [expr {min(max($centre_x, $window_left + $width / 2.0), $window_right - $width / 2.0)}]
-      lassign [row_spot $x $spot_y $width $window_left $window_right] left bottom
+      set x [expr {min(max($centre_x, $inner_left + $width / 2.0), $inner_right - $width / 2.0)}]
+      lassign [row_spot $x $spot_y $width $inner_left $inner_right] left bottom
       place_run $group $left $bottom
       set spot_y [expr {$bottom + [$flop_master getHeight]}]
     }
@@ -307,8 +319,8 @@ lassign [row_spot $x $y [run_width $cells]] left bottom
 place_run $cells $left $bottom
 lappend spares {*}$cells
 
-# Gates and ties stay as they are through repair. Flops stay free, because
-# the clock tree builder must be able to move them.
+# Gates and ties stay as they are through repair. The place stage fixes
+# every spare where its legalization puts it.
 foreach inst $spares {
   if {[[$inst getMaster] getType] eq "CORE_TIELOW"} {
     [[$inst findITerm L] getNet] setDoNotTouch 1
