@@ -12,8 +12,6 @@ if {![info exists eco_stage]} {
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] corners.tcl]
 read_stage_corners $eco_source
-read_constraints_propagated
-set_routing_layers -signal M2-M7 -clock M4-M7
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -21,6 +19,13 @@ set dbu [$block getDbUnitsPerMicron]
 # Extracting here would drop the router's patches from the database, and the
 # ECO's detailed route then marked 800,000 violations and more on R4. The
 # annotation is counted as read_extracted_parasitics counts it.
+# The port budgets count from the register that at_mean_arrival finds
+# nearest the mean clock arrival while the constraints are read, so the
+# parasitics are read first, and again after the constraints, because a
+# load set after annotation is timed wrongly until they are. With the
+# constraints read first, the reference register of E18 stood 9 ps before
+# the mean on the wires, so the rounds timed input paths 9 ps shorter than
+# sign-off did (a clock gate enable at -9.8 ps here, -19.0 ps in sign-off).
 set spef $::env(FLOW_DIR)/objects/$eco_spef
 if {![file exists $spef]} {
   error "no parasitics in $spef"
@@ -28,6 +33,11 @@ if {![file exists $spef]} {
 foreach corner {ss ff} {
   read_spef -corner $corner $spef
 }
+read_constraints_propagated
+foreach corner {ss ff} {
+  read_spef -corner $corner $spef
+}
+set_routing_layers -signal M2-M7 -clock M4-M7
 with_output_to_variable annotation { report_parasitic_annotation }
 if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
   error "no parasitic annotation report"
@@ -327,6 +337,32 @@ unset_dont_use $delay_cells
 repair_timing -hold -hold_margin 3 -max_buffer_percent 5 -allow_setup_violations -verbose
 set_dont_use $delay_cells
 repair_timing -setup -setup_margin 2 -verbose
+
+# Hold cells on paths that miss setup
+# Hold repair puts its delay cell on the first net that every violating
+# branch shares, which can be a port's own net. On E18 a HB4 cell there
+# (120 ps at SS), placed for the descriptor queue's write pointer, left the
+# enable of a descriptor table clock gate 19 ps short at SS, while that
+# enable had 140 ps of hold slack. Setup repair does not take hold cells
+# out, so every hold cell on a path still short of setup goes here, and the
+# last hold pass, which may not break setup, puts delay back on the branches
+# that need it.
+set hold_cells [dict create]
+foreach path [find_timing_paths -path_delay max -slack_max 2e-12 -group_path_count 1000 -endpoint_path_count 1] {
+  foreach point [get_property $path points] {
+    set cell [get_cells -quiet -of_objects [get_property $point pin]]
+    if {[llength $cell] && [string match HB* [get_property [get_lib_cells -of_objects $cell] name]]} {
+      dict set hold_cells [get_full_name $cell] [get_full_name [get_property $path endpoint]]
+    }
+  }
+}
+dict for {cell endpoint} $hold_cells {
+  puts "ECO: hold cell $cell taken off the setup path to $endpoint"
+}
+if {[dict size $hold_cells]} {
+  remove_buffers [get_cells [dict keys $hold_cells]]
+}
+
 unset_dont_use $delay_cells
 repair_timing -hold -hold_margin 3 -max_buffer_percent 5 -verbose
 set_dont_use $delay_cells
