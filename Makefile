@@ -27,11 +27,12 @@ early: $(FLOW_DIR)/place.odb
 # the A1 stepping side by side, each in a log of its own under $(BUILD).
 # A0's run is the whole sign-off command and the project's own checks on the
 # final database. A1's run builds the metal-only stepping from A0's final
-# database, signs it off and compares its layers and scan chains. An own
+# database, signs it off, compares its layers and scan chains, and builds
+# and checks the hand-off views of both steppings. An own
 # check that fails is open when its name stands as a key in signoff/pending,
 # and fails the target otherwise.
 OWN_CHECKS = floorplan-check utilization clock-slew xcheck-rtl xcheck-netlist scan-shift a1-readiness a1-slack slvt spares-check
-A1_OWN_CHECKS = layer-compare a1-scan-shift
+A1_OWN_CHECKS = layer-compare a1-scan-shift views-check views-check-a1
 own_check_env = XCHECK_NETLIST=$(FLOW_DIR)/final.v A1_PLACED_DB=$(FLOW_DIR)/final.odb SLVT_DB=$(FLOW_DIR)/final.odb SPARES_DB=$(FLOW_DIR)/final.odb
 
 SIGNOFF_JOBS ?= 8
@@ -58,6 +59,7 @@ signoff-a1:
 	@$(MAKE) --no-print-directory a1 a1-synth
 	@status=0; \
 	$(SIGNOFF) run $(A1_CONFIG) -j $(A1_SIGNOFF_JOBS) --record -D flow=$(A1_FLOW_DIR) -D a0=$(FLOW_DIR) || status=1; \
+	$(MAKE) --no-print-directory views || status=1; \
 	$(call own_checks,$(A1_OWN_CHECKS)); \
 	exit $$status
 

@@ -337,32 +337,6 @@ unset_dont_use $delay_cells
 repair_timing -hold -hold_margin 3 -max_buffer_percent 5 -allow_setup_violations -verbose
 set_dont_use $delay_cells
 repair_timing -setup -setup_margin 2 -verbose
-
-# Hold cells on paths that miss setup
-# Hold repair puts its delay cell on the first net that every violating
-# branch shares, which can be a port's own net. On E18 a HB4 cell there
-# (120 ps at SS), placed for the descriptor queue's write pointer, left the
-# enable of a descriptor table clock gate 19 ps short at SS, while that
-# enable had 140 ps of hold slack. Setup repair does not take hold cells
-# out, so every hold cell on a path still short of setup goes here, and the
-# last hold pass, which may not break setup, puts delay back on the branches
-# that need it.
-set hold_cells [dict create]
-foreach path [find_timing_paths -path_delay max -slack_max 2e-12 -group_path_count 1000 -endpoint_path_count 1] {
-  foreach point [get_property $path points] {
-    set cell [get_cells -quiet -of_objects [get_property $point pin]]
-    if {[llength $cell] && [string match HB* [get_property [get_lib_cells -of_objects $cell] name]]} {
-      dict set hold_cells [get_full_name $cell] [get_full_name [get_property $path endpoint]]
-    }
-  }
-}
-dict for {cell endpoint} $hold_cells {
-  puts "ECO: hold cell $cell taken off the setup path to $endpoint"
-}
-if {[dict size $hold_cells]} {
-  remove_buffers [get_cells [dict keys $hold_cells]]
-}
-
 unset_dont_use $delay_cells
 repair_timing -hold -hold_margin 3 -max_buffer_percent 5 -verbose
 set_dont_use $delay_cells

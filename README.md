@@ -130,7 +130,9 @@ serial. Other targets:
 
 | Target | Does |
 |---|---|
-| `make signoff` | the flow from synthesis to GDS where its inputs changed, the whole `signoff` run, then the own checks (hours) |
+| `make signoff` | the flow from synthesis to GDS where its inputs changed, then A0's whole `signoff` run and own checks beside the A1 stage, A1's whole `signoff` run, its layer comparison and scan shift, and both steppings' views with their checks; logs in `build/signoff_a0.log` and `build/signoff_a1.log` (hours) |
+| `make signoff-a0`, `make signoff-a1` | one stepping's part of `make signoff`, on the final database at hand |
+| `make a1`, `make layer-compare`, `make a1-scan-shift` | the A1 stage from A0's final database, and its own checks |
 | `make synth floorplan pdn scan_swap spares place scan_stitch cts global_route route eco eco_route eco2 eco2_route eco3 eco3_route gds` | one flow stage each, restarting from the stage whose inputs changed |
 | `make views` | hand-off views from the final database (see the integration notes) |
 | `make model` | both Murphi models, outside CI (about three minutes) |
