@@ -94,7 +94,7 @@ $(eval $(call flow_stage,eco,route,$(flow_root)/constraints/func.sdc $(flow_root
 $(eval $(call flow_stage,eco_route,eco,$(flow_root)/constraints/func.sdc $(flow_root)/flow/scripts/corners.tcl))
 $(eval $(call flow_stage,eco2,eco_route,$(flow_root)/constraints/func.sdc $(flow_root)/flow/scripts/corners.tcl $(flow_root)/flow/scripts/eco.tcl))
 $(eval $(call flow_stage,eco2_route,eco2,$(flow_root)/constraints/func.sdc $(flow_root)/flow/scripts/corners.tcl $(flow_root)/flow/scripts/eco_route.tcl))
-$(eval $(call flow_stage,eco3,eco2_route,$(flow_root)/flow/scripts/corners.tcl))
+$(eval $(call flow_stage,eco3,eco2_route,$(flow_root)/constraints/func.sdc $(flow_root)/flow/scripts/corners.tcl $(flow_root)/flow/scripts/eco.tcl))
 $(eval $(call flow_stage,eco3_route,eco3,$(flow_root)/constraints/func.sdc $(flow_root)/flow/scripts/corners.tcl $(flow_root)/flow/scripts/eco_route.tcl))
 
 # GDS
