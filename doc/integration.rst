@@ -104,7 +104,7 @@ its views.
      - the A1 ECO script and the RTL patch that it implements
 
 For A0 the GDS comes from the flow's own ``gds`` target, run with the
-``eco2_route`` stage taken as up to date. For A1 it is a copy of the
+``eco3_route`` stage taken as up to date. For A1 it is a copy of the
 ``final.gds`` that ``make a1`` streams. ``make views-a1`` does not build it,
 because that would run the A1 ECO again.
 
