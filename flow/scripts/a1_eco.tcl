@@ -498,7 +498,11 @@ set held_anchor [instance u_write_tracker.u_held_event_keep.u_buffer]
 set held_event [[$held_anchor findITerm Y] getNet]
 set clear_synced [register_true_output u_apb_regs.u_clear_request_sync.data_out]
 set clear_acknowledge_low [register_output u_apb_regs.clear_acknowledge]
-set core_reset_low [register_output u_core_reset_sync.reset]
+# The reset comes through a spare buffer beside its synchronizer. On E19 the
+# AO22's two pins and their wire put 13 fF more on the synchronizer's QN,
+# which slowed the root of the reset tree by 64 ps, and the reset paths into
+# the clock gate enables missed setup at SS by up to 59.9 ps (TNS -1,699 ps).
+set core_reset_low [spare_gate BUFx* a1_core_reset_n [list A [register_output u_core_reset_sync.reset]]]
 set flag [take_spare "flop clk" [mean_point [list $held_anchor [[driver $clear_synced] getInst] \
   [[driver $clear_acknowledge_low] getInst] [[driver $core_reset_low] getInst]]]]
 set flag_low [[$flag findITerm QN] getNet]
