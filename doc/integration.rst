@@ -10,13 +10,13 @@ team what it needs to place, power, clock and time the block in both of its
 steppings. What happens at the ports is specified in the interface
 specification, which these notes do not repeat.
 
-The block is not signed off yet. Every figure below names the run or flow
-stage that it comes from.
+A0 is signed off (run E19). A1 is not yet. Every figure below names the run
+or flow stage that it comes from.
 
 Steppings
 =========
 
-A0 is the block as routed and filled in run E17. A1 is a metal-only respin
+A0 is the block as routed and filled in run E19. A1 is a metal-only respin
 of A0. Its flow starts from A0's final database and changes only the wiring
 and the spare cells that A0 already carries, so the outline, the pins, the
 supply straps and the clock trees stay where they are. The change enters at
@@ -31,7 +31,7 @@ readiness).
      - A0
      - A1
    * - Database
-     - E17, flow of commit 60e4a1f
+     - E19, flow of commit 669030b
      - ``make a1``, the A1 ECO on A0's final database
    * - Stall rule
      - a row that needs a new write waits only while no write ID is free
@@ -55,8 +55,8 @@ readiness).
 Both changes are described at the ports in the interface specification,
 section A1 stepping. The sustained rate and the latency of an idle block are
 the same in both steppings. A0 leaves setup slack at the two places where
-the A1 gates go in, 132.8 ps on the T2 advance and 2,566.3 ps on the STATUS
-read select in E17, against the specification's 100 ps.
+the A1 gates go in, 127.4 ps on the T2 advance and 2,546.1 ps on the STATUS
+read select in E19, against the specification's 100 ps.
 
 Views
 =====
@@ -276,8 +276,8 @@ The chip's static IR budget is shared. The block takes the specification's
 limit, 3% per rail (21 mV of 0.7 V on ``VDD``, and the same on ``VSS``),
 measured from the feed points. The parent's drop down to the feed points
 comes out of the parent's own share, so the two add at every cell in the
-block. E17's sign-off run found 9.56 mV (1.37%) on ``VDD`` and 8.37 mV
-(1.20%) on ``VSS``. Both are estimates, because sign-off takes the register
+block. E19's sign-off run found 12.80 mV (1.83%) on ``VDD`` and 9.46 mV
+(1.35%) on ``VSS``. Both are estimates, because sign-off takes the register
 files' power from the kit's typical view, 5.83 mW at the workload, where the
 specification budgets 2.5 mW for a staging bank and 1.5 mW for the index
 queue.
@@ -409,51 +409,47 @@ The chip's GDS merge must allow these empty cells.
 Sign-off status
 ===============
 
-Neither stepping has passed sign-off. The A0 figures are E17's, whose
-sign-off verdict is open on the clock-pin slew alone.
+A0 passed sign-off on E19. A1's sign-off on E19 first failed on setup
+(the record of E19 gives the cause), and its run with the fixed A1 script
+is listed below as it stood when these notes were written.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 36 24
 
    * - Figure
-     - A0 (E17)
-     - A1
+     - A0 (E19)
+     - A1 (E19)
    * - sign-off verdict
-     - open, clock-pin slew at TT 84.6 ps on 62 of 9,250 pins (limit 60 ps)
-     - open
+     - SIGNOFF PASS
+     - none yet: the run with the fixed script had not finished
    * - setup slack, ``func``, SS
-     - +4.1 ps
-     - open
+     - +1.3 ps
+     - +1.3 ps
    * - hold slack, FF
-     - +2.9 ps, ``func`` and ``shift``
-     - open
+     - +3.3 ps, ``func`` and ``shift``
+     - +3.3 ps, ``func`` and ``shift``
    * - static IR drop, ``VDD`` and ``VSS``
-     - 9.56 mV and 8.37 mV (estimates)
-     - open
+     - 12.80 mV and 9.46 mV (estimates)
+     - not reached
    * - DRC, LVS, routing
      - clean
-     - open
-   * - views built
-     - ``make views`` from E17
-     - open
-   * - ``make views-check``
-     - pass at SS and FF
-     - open
+     - LVS clean; DRC and routing not reached
+   * - layer comparison with A0
+     - not applicable
+     - clean
+   * - views built and ``make views-check``
+     - built from E19; pass at SS and FF, 1,571 LEF pins matched in the GDS
+     - built from A1 on E19; pass at SS and FF, 1,571 pins
 
 Open items
 ==========
 
-The items below were open when these notes were written. The paragraph
-after them is kept for the status at release.
-
-* A0: setup at SS in ``func`` misses by 19.0 ps on three endpoints, from
-  ``td_valid`` to a descriptor table clock gate's enable, and the spare
-  cells are 1.90% of the final cell area against 2 to 3%, with one window
-  lacking a spare BUF (run E18). The clock-pin slew is met (23.7 ps at TT).
+* A1: a whole sign-off run with the fixed A1 script, then release 1.0
+  (``signoff run --release`` on both steppings).
 * Both steppings: the views carry no on-chip variation (section Checking the
   views), and no view of mode ``shift`` is written.
-* A1: tried on E17 only, where setup at SS missed by 26.8 ps on the T2
-  advance; its database, views and sign-off on E18 are open.
+* The insertion delays and the parent-session figures above are E17's and
+  were not measured again on E19.
 
-**Status at release, per stepping:** open.
+**Status at release, per stepping:** no release has been made.

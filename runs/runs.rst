@@ -542,6 +542,30 @@ the trend.
      - 55,151
      - 9,021
      - 64.2%
+   * - E18b
+     - d13dbae
+     - 59
+     - one ECO round on E18's final database with the parasitics read first, routed (0 markers); sign-off timing only
+     - +2.4 (sign-off, SS)
+     - 0
+     - +3.1 FF
+     - none
+     - 0 (router)
+     -
+     -
+     -
+   * - E19
+     - 669030b
+     - 59
+     - whole run from the spares stage: route (9 markers), three timing ECO rounds, ``make signoff-a0`` (SIGNOFF PASS)
+     - +1.3 (sign-off, SS)
+     - 0
+     - +3.3 FF
+     - none
+     - clean (router, DRC, LVS)
+     - 55,723
+     - 9,081
+     - 64.6%
 
 Records: ``first_synthesis.rst`` (P4 and S59, the slot count and the
 outline), ``spare_windows.rst`` (P4 and P5, spares in every window),
@@ -555,6 +579,7 @@ and the sign-off run on R4), ``route_r5.rst`` (E4, E5a to E5d, R5, E6 and the
 fixes before R5) and ``eco_r5.rst`` (E7 to E17, the ECO on R5 and the
 whole sign-off runs on it), ``views_e17.rst`` (the hand-off views of E17), ``tree_r6a.rst`` (R6a, the
 tree stage with split register leaves), ``tree_r7.rst`` (R7 and E18, every
-clock net bounded, and the whole sign-off run on it) and ``a1_eco.rst`` (the
-A1 ECO tried on E17). The picture ``p06_place.png``
+clock net bounded, and the whole sign-off run on it), ``a1_eco.rst`` (the
+A1 ECO tried on E17) and ``closure_e19.rst`` (E18b and E19, the spares and
+the ECO rounds' port timing, A0's sign-off and A1 on E19). The picture ``p06_place.png``
 shows P6 with the straps above M4 hidden.

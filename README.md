@@ -8,9 +8,9 @@ returns each tile buffer to the core once every row is written. The block is
 one flat level, `cupola_ssu`, in ASAP7 at 1.06 GHz, with nine register-file
 macros (eight staging banks and the index queue) and a 59-slot write tracker.
 
-![Floorplan of run R7: die and core outline, the macro row, cell density and the M6 and M7 wiring](runs/r7_floorplan.png)
+![Floorplan of run E19: die and core outline, the macro row, cell density and the M6 and M7 wiring](runs/e19_floorplan.png)
 
-Run R7 (flow of commit 0f36c92), routed and filled after its three ECO
+Run E19 (flow of commit 669030b), routed and filled after its three ECO
 rounds: the die and core outline, the register-file row on the south edge
 (index queue, then the staging banks in facing pairs), standard-cell density
 in four shades of blue in 2 µm bins, and the M6 and M7 wiring drawn faintly.
@@ -18,71 +18,68 @@ The dense region in the middle of the band is the write tracker.
 
 ## Status
 
-The RTL is frozen (`runs/rtl_freeze.rst`). The design is **not signed off**.
+The RTL is frozen (`runs/rtl_freeze.rst`). A0 is signed off: `make
+signoff-a0` on run E19 gave **SIGNOFF PASS** for `cupola_ssu` (28 checks
+passed, 6 not applicable) and every own check passed. A1 is **not signed
+off**: its sign-off run with the fixed A1 script had not finished when this
+was written (below).
 
-E18 is the whole run of R7 in a fresh checkout. `make signoff NUM_CORES=12`
-started at commit bd261a1; the checkout was moved to 3b8652f before the ECO
-stage began and stopped after the second ECO round, and `make signoff
-NUM_CORES=12 SIGNOFF_JOBS=14` at 0f36c92 then found every earlier stage's
-stamp matching its inputs and ran the third round, the GDS, sign-off and the
-own checks. The placed database came out byte for byte as E17's. The tree
-stage now bounds every clock net (`runs/tree_r7.rst`): register leaves of at
-most 16 registers within 22 µm, no tree sink more than 20 µm from its
-driver, a buffer for each macro clock pin and at each clock port, clock gates
-sized to `ICGx3`, and the added levels balanced. Both modes' constraints
-hold every pin of the clock trees to 60 ps, and an own check reads that
-limit at every tree pin on the final layout. The ECO now has three rounds;
-the first also buffers clock nets whose extracted slew is near the limit,
-and the third reroutes the nets of the second round's last router markers.
+E19 is a whole run from the spares stage in a fresh checkout
+(`runs/closure_e19.rst`), with the stages up to the scan swap taken from E18
+by their matching stamps. It fixed the two misses that E18 left. The spares
+stage now sizes its sets for the final cell area and the place stage fixes
+them, so they are 2.54% of the final cell area with a full set in all 32
+windows. The ECO rounds now read the extracted parasitics before the
+constraints, so their port budgets count from the same reference register
+as sign-off's, and the third ECO round repairs timing as the second does.
+`make gds` ran from 9627749 to 7f50014 (the checkout was moved ahead of each
+stage that changed, before it started) and `make signoff` at 669030b rebuilt
+the third ECO round, the GDS and the A1 stage. Its A0 sign-off showed
+`slack` failing only on the pending row that E18 had left, so it was
+stopped, the rows were removed, and `make signoff-a0 SIGNOFF_JOBS=10` at
+f21a7a2 gave the verdict above on the same database. `runs/signoff.csv`
+holds its figures.
 
-Sign-off gave **SIGNOFF FAIL** with two failed checks. The clock-pin slew
-is closed: 23.7 ps at TT at worst against 60 ps, and the `clocks` check
-failed only because its pending row was still listed (now removed). Setup
-at SS in `func` misses by 19.0 ps on 3 endpoints, from `td_valid` to a
-descriptor table clock gate's enable, and stands in `signoff/pending`. The figures below are E18's; `runs/signoff.csv` holds
-its sign-off figures.
-
-The A1 stepping has its RTL and bench as patches in `eco/`, its model and
-Murphi runs, its ECO stage (`make a1`), sign-off configuration and layer
-comparison, tried on E17 (`runs/a1_eco.rst`): equivalence, frozen layers
-and placement, DRC and LVS pass, and setup misses by 26.8 ps on the T2
-advance. On E18 the same stage, with the fix that the E17 tries led to,
-meets every A1 path in the flow's timing (T2 advance +52.4 ps), its layer
-comparison is clean and its 17 chains shift; A1's own sign-off run has not
-been made. `make views` builds A0's and A1's views
-and `make views-check` reads them into a parent session
-(`runs/views_e17.rst`). A0's views were built from E18 and passed
-`views-check` (parent session at SS and FF, LEF pins against the GDS).
+The A1 stage on E19 fed the held flag's reset from the reset synchronizer's
+own output, which slowed the root of the reset tree by 64 ps, and A1's
+sign-off failed on setup at SS (−59.9 ps on clock gate enables behind the
+reset); the 17 checks that had finished before it was stopped passed. The A1
+script now takes the reset through a spare buffer beside the synchronizer
+(b67605a), and `make a1` with it met every path. A1's sign-off with it
+(`signoff run signoff/cupola_ssu_a1.toml -j 8 --record -D
+flow=build/flow_a1_fix -D a0=build/flow` at 4560304) passed every check that
+had finished, `slack` among them (setup at SS in `func` +1.3 ps and hold at
+FF +3.3 ps, A0's own paths), but its bench, gate-level, mutant and power
+checks were still running and it gave no verdict. Its layer comparison with
+A0 (16 base layers, 235,057 cells), scan shift (17 of 17 chains) and both
+steppings' views with their checks passed. No release has been made.
 
 | Target (the specification's) | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 0.943 ns, setup slack ≥ 0 | **−19.0 ps** in `func` on 3 endpoints (`shift`: +777.2 ps) | E18, sign-off |
-| Hold | slack ≥ 0 | +2.7 ps FF, `func` and `shift` | E18, sign-off |
-| Port registers within 5% of the mean clock arrival | 47.15 ps | 40.8 ps at SS, 31.3 ps at TT, 26.1 ps at FF | E18, sign-off |
-| Clock-pin slew at TT | 60 ps | 23.7 ps at worst, 0 of 9,250 pins over (E17: 84.6 ps) | E18, sign-off |
-| Clock-path transition, every tree pin, SS and FF, both modes | 60 ps (constraints) | pass | E18, own check and sign-off `electrical` |
-| Slew, capacitance | Liberty limits | pass | E18, sign-off |
-| Placed standard cells (taps aside) | about 50,000 | 55,151 | E18, sign-off |
-| Starting utilization | 48% | 47.7% computed, 48.5% placed | R5 (R7's placement is the same) |
-| Final utilization | | 64.2% of the row area (sign-off, with taps and macros: 67.1%) | E18, own check |
-| Die (fixed at RTL freeze) | at most 17,874.2 µm², W = 2H | 189.072 × 94.536 µm, 17,874.1 µm² | F1, E18 sign-off |
-| SLVT share of cells | at most 28% | 10.29% | E18, own check |
-| Spare cells | 2 to 3% of cell area, a set in every 25 µm window | **1.90%**, 31 of 32 windows | E18, own check |
-| Setup slack left for the A1 gates (T2 advance, STATUS read) | 100 ps | 113.5 ps, 2,562.7 ps | E18, own check |
-| Index to first beat | at most 16 cycles | 12 | bench `latency`, E18 sign-off |
-| Sustained rate at R = SLOTS − 11 | at least 1,000 rows per 1,000 cycles | 1,000 | bench `workload`, E18 sign-off |
-| Coverage, mutants, bench on RTL and netlists | sign-off bars | pass | E18, sign-off |
-| Equivalence, crossings, structure | sign-off bars | pass | E18, sign-off |
-| Static IR drop per rail | at most 3% (21.0 mV) | VDD 10.44 mV (1.49%), an estimate | E18, sign-off |
-| DRC, LVS, routing | clean | clean | E18, sign-off |
+| Core clock at SS, 0.63 V, 100 C | 0.943 ns, setup slack ≥ 0 | +1.3 ps in `func` (`shift`: +760.8 ps) | E19, sign-off |
+| Hold | slack ≥ 0 | +3.3 ps FF, `func` and `shift` | E19, sign-off |
+| Port registers within 5% of the mean clock arrival | 47.15 ps | 33.9 ps at SS, 25.8 ps at TT, 21.3 ps at FF | E19, sign-off |
+| Clock-pin slew at TT | 60 ps | 27.7 ps at worst, 0 of 9,292 pins over | E19, sign-off |
+| Clock-path transition, every tree pin, SS and FF, both modes | 60 ps (constraints) | 50.0 ps at worst (SS, `func`), 0 over | E19, own check and sign-off `electrical` |
+| Slew, capacitance | Liberty limits | pass | E19, sign-off |
+| Placed standard cells (taps aside) | about 50,000 | 55,723 | E19, sign-off |
+| Starting utilization | 48% | 49.0% placed | E19, own check |
+| Final utilization | | 64.6% of the row area | E19, own check |
+| Die (fixed at RTL freeze) | at most 17,874.2 µm², W = 2H | 189.072 × 94.536 µm, 17,874.1 µm² | F1, E19 sign-off |
+| SLVT share of cells | at most 28% | 10.21% | E19, own check |
+| Spare cells | 2 to 3% of cell area, a set in every 25 µm window | 2.54%, 32 of 32 windows | E19, own check |
+| Setup slack left for the A1 gates (T2 advance, STATUS read) | 100 ps | 127.4 ps, 2,546.1 ps | E19, own check |
+| Index to first beat | at most 16 cycles | 12 | bench `latency`, E19 sign-off |
+| Sustained rate at R = SLOTS − 11 | at least 1,000 rows per 1,000 cycles | 1,000 | bench `workload`, E19 sign-off |
+| Coverage, mutants, bench on RTL and netlists | sign-off bars | pass | E19, sign-off |
+| Equivalence, crossings, structure | sign-off bars | pass | E19, sign-off |
+| Static IR drop per rail | at most 3% (21.0 mV) | VDD 12.80 mV (1.83%), VSS 9.46 mV (1.35%), estimates | E19, sign-off |
+| DRC, LVS, routing | clean | clean | E19, sign-off |
 
-The own checks of `make signoff` (floorplan, utilization, clock-path
+The own checks of `make signoff-a0` (floorplan, utilization, clock-path
 transition at every tree pin, four-state reset check on the RTL and the
 final netlist, scan shift through all 17 chains, A1 readiness and slack,
-SLVT share) passed on E18 except the spares check, which stands in
-`signoff/pending`: the spares are 1.90% of the final cell area, which the
-tree stage grew, and the legalizer moved the BUF spares of one window into
-its neighbour. The run table and a record of each run that decided
+SLVT share, spares) all passed on E19. The run table and a record of each run that decided
 something are in `runs/`. Figures that rest on the
 register files' typical-only views and behavioural models are estimates.
 Sign-off takes each register file's power from the kit's typical Liberty
