@@ -292,7 +292,7 @@ between them is handled inside the block, so the parent needs no relation
 between the two clocks. The A1 gates use spare flops on existing leaves, so
 A1 keeps A0's trees.
 
-.. list-table:: Insertion delay from the pin to the registers, E17 (ps)
+.. list-table:: Insertion delay from the pin to the registers, E19 (ps)
    :header-rows: 1
    :widths: 16 21 21 21 21
 
@@ -302,33 +302,43 @@ A1 keeps A0's trees.
      - FF, view
      - FF, mean
    * - ``clk``
-     - 247.6 to 439.8
-     - 371.6
-     - 157.4 to 309.5
-     - 221.1
+     - 507.1 to 698.1
+     - 582.7
+     - 315.7 to 442.1
+     - 359.2
    * - ``pclk``
-     - 72.4 to 93.6
-     - 102.7
-     - 47.0 to 61.5
-     - 62.6
+     - 104.6 to 117.1
+     - 123.4
+     - 66.0 to 74.6
+     - 75.9
 
-The view columns are the ``min_clock_tree_path`` and
+The view columns are the rising ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs of the Liberty views. The mean columns give
 the arrival at the register nearest the mean of all registers, which
 sign-off takes as the reference for the port budgets. Its early and late
-arrivals differ by about 5% either way (344.5 and 398.7 ps for ``clk`` at
-SS), and sign-off counts a budget from the late one for setup and from the
-early one for hold. The same latency is already inside every setup, hold
-and clock-to-output arc. The parent's tree should deliver ``clk`` to the
-block's pin early by about the mean, so that the block's registers switch
-together with the core datapath and L1 store path registers next to it.
+arrivals differ by about 7% either way (540.5 and 624.9 ps for ``clk`` at
+SS, 335.2 and 383.3 ps at FF), and sign-off counts a budget from the late
+one for setup and from the early one for hold. The same latency is already
+inside every setup, hold and clock-to-output arc. The parent's tree should
+deliver ``clk`` to the block's pin early by about the mean, so that the
+block's registers switch together with the core datapath and L1 store path
+registers next to it.
+
+The ``clk`` tree is deep because the tree stage splits long clock nets and
+then pads every branch to the depth of its deepest sibling (section Clock
+tree of the specification). On E19 the path to the reference register at
+SS passes 29 buffers, 9 of them padding and 9 the builder's own delay
+buffers, and the mean arrival is about 210 ps later than on E17, whose tree
+stage had no padding. The figures above were read in an OpenSTA session on
+E19's final database with the sign-off constraints and the views'
+parasitics, outside make.
 
 How early matters for hold on the east outputs. In the test top of the
-parent session the capture registers were clocked at the midpoint of the
-view's range plus about 30 ps of clock wire, 63 ps after the early arrival
-of sign-off's reference register at FF. ``st_valid`` and ``st_data[511]``
-then missed hold by 11.3 and 24.8 ps, where sign-off has at least 28.9 ps on
-every east output.
+parent session on E19's FF view the capture registers were clocked at the
+midpoint of the view's range plus about 33 ps of clock wire, 85 ps after the
+early arrival of sign-off's reference register at FF. ``st_valid`` and
+``st_data[511]`` then missed hold by 24.1 and 29.8 ps, where sign-off has at
+least 29.6 ps on every output at FF (``st_data[230]``).
 
 Port timing
 ===========
@@ -449,7 +459,7 @@ Open items
   (``signoff run --release`` on both steppings).
 * Both steppings: the views carry no on-chip variation (section Checking the
   views), and no view of mode ``shift`` is written.
-* The insertion delays and the parent-session figures above are E17's and
-  were not measured again on E19.
+* The parent-session comparison of the views with the flat timing is E17's
+  and was not repeated on E19.
 
 **Status at release, per stepping:** no release has been made.
