@@ -10,8 +10,9 @@ team what it needs to place, power, clock and time the block in both of its
 steppings. What happens at the ports is specified in the interface
 specification, which these notes do not repeat.
 
-A0 is signed off (run E19). A1 is not yet. Every figure below names the run
-or flow stage that it comes from.
+Both steppings are signed off and form release 1.0: A0 is run E19, and A1
+is the A1 ECO on E19's final database. Every figure below names the run or
+flow stage that it comes from.
 
 Steppings
 =========
@@ -170,8 +171,10 @@ in the table above, and that timing finds a constrained path on both sides
 through every connected pin. The pin check reads the LEF and the GDS with
 KLayout and requires every LEF pin rectangle to be covered by a GDS pin shape
 of the same name on the same layer, with a label inside it, and no GDS pin
-shape or label outside a LEF pin. On E17's views both checks passed at SS
-and FF (record Hand-off views of E17, section Parent session and pin check).
+shape or label outside a LEF pin. In ``make signoff`` at c93591d both checks
+passed at SS and FF on the views of both steppings, with all 1,571 LEF pins
+matched in the GDS. The record Hand-off views of E17 describes the session
+and the bad inputs on which each check was seen to fail.
 
 Two things came up in that session that a parent team must know:
 
@@ -419,47 +422,68 @@ The chip's GDS merge must allow these empty cells.
 Sign-off status
 ===============
 
-A0 passed sign-off on E19. A1's sign-off on E19 first failed on setup
-(the record of E19 gives the cause), and its run with the fixed A1 script
-is listed below as it stood when these notes were written.
+``make signoff`` at commit c93591d, in a fresh checkout whose flow stages
+were all current, signed off both steppings. ``signoff run --release`` then
+passed for A0 at c93591d and for A1 at commit b68f279, which differs from
+c93591d only in the recorded figures and these notes.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 36 24
+   :widths: 40 30 30
 
    * - Figure
      - A0 (E19)
-     - A1 (E19)
-   * - sign-off verdict
+     - A1 (on E19)
+   * - ``make signoff`` verdict
+     - SIGNOFF PASS, 28 checks passed
+     - SIGNOFF PASS, 29 checks passed
+   * - ``signoff run --release``
      - SIGNOFF PASS
-     - none yet: the run with the fixed script had not finished
-   * - setup slack, ``func``, SS
-     - +1.3 ps
-     - +1.3 ps
-   * - hold slack, FF
-     - +3.3 ps, ``func`` and ``shift``
-     - +3.3 ps, ``func`` and ``shift``
+     - SIGNOFF PASS
+   * - setup slack at SS, ``func`` and ``shift``
+     - +1.3 ps and +760.8 ps
+     - +1.3 ps and +760.0 ps
+   * - hold slack at FF, both modes
+     - +3.3 ps
+     - +3.4 ps
+   * - port registers from the mean arrival, SS
+     - 33.9 ps
+     - 33.9 ps
    * - static IR drop, ``VDD`` and ``VSS``
      - 12.80 mV and 9.46 mV (estimates)
-     - not reached
+     - 12.73 mV and 9.38 mV (estimates)
+   * - power at the workload, TT
+     - 106.3 mW
+     - 106.1 mW
    * - DRC, LVS, routing
      - clean
-     - LVS clean; DRC and routing not reached
+     - clean
+   * - cells added, removed, resized or moved against A0
+     - not applicable
+     - none; ports, pins, outline, placement, base layers and clock tree
+       unchanged
    * - layer comparison with A0
      - not applicable
-     - clean
-   * - views built and ``make views-check``
-     - built from E19; pass at SS and FF, 1,571 LEF pins matched in the GDS
-     - built from A1 on E19; pass at SS and FF, 1,571 pins
+     - clean, 16 base layers and 235,057 placed cells
+   * - scan shift
+     - 17 of 17 chains
+     - 17 of 17 chains
+   * - views and ``make views-check``
+     - pass at SS and FF, 1,571 LEF pins matched in the GDS
+     - pass at SS and FF, 1,571 pins
 
 Open items
 ==========
 
-* A1: a whole sign-off run with the fixed A1 script, then release 1.0
-  (``signoff run --release`` on both steppings).
 * Both steppings: the views carry no on-chip variation (section Checking the
   views), and no view of mode ``shift`` is written.
 * The parent-session comparison of the views with the flat timing is E17's
   and was not repeated on E19.
+* In the parent session of E19's FF views, ``st_valid`` and
+  ``st_data[511]`` miss hold at capture registers clocked 85 ps after the
+  block's reference register (section Clocks). The output hold budget
+  counts from that register, so the parent must clock its capture registers
+  no later than it.
 
-**Status at release, per stepping:** no release has been made.
+**Status at release, per stepping:** A0 and A1 are both released as 1.0,
+with the open items above.

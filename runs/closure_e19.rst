@@ -202,14 +202,22 @@ Not run or left open
 ====================
 
 * A whole A1 sign-off run with the fixed script, and therefore the release.
+  Both were made later on this database (record S1: sign-off of both
+  steppings, release 1.0).
 * A single uninterrupted ``make signoff`` from a clean checkout: A0's verdict
   came from ``make signoff-a0`` after the stopped ``make signoff``, on the
-  same database.
+  same database. Made later in S1.
 * The route, global-route, ECO-route and A1 timing reports still read their
   constraints before their parasitics. They are reports only, and sign-off
   and the ECO rounds time port paths correctly.
 * Why the first ECO round's route left 269 markers where E18's left 35 was
-  not analysed beyond their spread. The second and third rounds cleared them.
+  not analysed to the end. The router's marker report, read after the run,
+  puts 185 of them in the macro row (below y = 40 µm), 157 on nets that the
+  round itself created (mostly slew buffer nets), 49 on clock nets and 19
+  against a register file's obstruction. So most of them stand where the
+  round put slew buffers in the channels between and beside the register
+  files. The round's buffer count on E18 was not compared. The second and
+  third rounds cleared them.
 * The ECO rounds repair setup to 2 ps over their estimate, and each route
   after them moved slack by up to 8 ps. A larger margin was not tried,
   because it changes every round.

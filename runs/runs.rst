@@ -566,6 +566,18 @@ the trend.
      - 55,723
      - 9,081
      - 64.6%
+   * - S1
+     - c93591d
+     - 59
+     - ``make signoff`` on E19 with every flow stage current: A0 and A1 SIGNOFF PASS, every own check passing; ``--release`` on both at b68f279
+     - +1.3 (sign-off, SS; A1 +1.3)
+     - 0
+     - +3.3 FF (A1 +3.4)
+     - none
+     - clean (router, DRC, LVS), A1 too
+     - 55,723
+     - 9,081
+     - 64.6%
 
 Records: ``first_synthesis.rst`` (P4 and S59, the slot count and the
 outline), ``spare_windows.rst`` (P4 and P5, spares in every window),
@@ -581,5 +593,6 @@ whole sign-off runs on it), ``views_e17.rst`` (the hand-off views of E17), ``tre
 tree stage with split register leaves), ``tree_r7.rst`` (R7 and E18, every
 clock net bounded, and the whole sign-off run on it), ``a1_eco.rst`` (the
 A1 ECO tried on E17) and ``closure_e19.rst`` (E18b and E19, the spares and
-the ECO rounds' port timing, A0's sign-off and A1 on E19). The picture ``p06_place.png``
+the ECO rounds' port timing, A0's sign-off and A1 on E19) and
+``release_1_0.rst`` (S1, the sign-off of both steppings and release 1.0). The picture ``p06_place.png``
 shows P6 with the straps above M4 hidden.

@@ -18,74 +18,69 @@ The dense region in the middle of the band is the write tracker.
 
 ## Status
 
-The RTL is frozen (`runs/rtl_freeze.rst`). A0 is signed off: `make
-signoff-a0` on run E19 gave **SIGNOFF PASS** for `cupola_ssu` (28 checks
-passed, 6 not applicable) and every own check passed. A1 is **not signed
-off**: its sign-off run with the fixed A1 script had not finished when this
-was written (below).
+**Release 1.0** is commit b68f279, with both steppings signed off. `make
+signoff` at c93591d, in a fresh checkout whose flow stages were all current
+from the E19 run, gave **SIGNOFF PASS** for `cupola_ssu` (A0, 28 checks
+passed, 6 not applicable) and for `cupola_ssu_a1` (A1, 29 passed, 5 not
+applicable), and every own check passed. `signoff run --release` then gave
+SIGNOFF PASS for A0 at c93591d and for A1 at b68f279, which adds only the
+two steppings' recorded figures and notes to c93591d. The record `runs/release_1_0.rst` gives the
+runs, their times and what was taken from earlier runs.
 
-E19 is a whole run from the spares stage in a fresh checkout
-(`runs/closure_e19.rst`), with the stages up to the scan swap taken from E18
-by their matching stamps. It fixed the two misses that E18 left. The spares
-stage now sizes its sets for the final cell area and the place stage fixes
-them, so they are 2.54% of the final cell area with a full set in all 32
-windows. The ECO rounds now read the extracted parasitics before the
-constraints, so their port budgets count from the same reference register
-as sign-off's, and the third ECO round repairs timing as the second does.
-`make gds` ran from 9627749 to 7f50014 (the checkout was moved ahead of each
-stage that changed, before it started) and `make signoff` at 669030b rebuilt
-the third ECO round, the GDS and the A1 stage. Its A0 sign-off showed
-`slack` failing only on the pending row that E18 had left, so it was
-stopped, the rows were removed, and `make signoff-a0 SIGNOFF_JOBS=10` at
-f21a7a2 gave the verdict above on the same database. `runs/signoff.csv`
-holds its figures.
+A0 is run E19 (`runs/closure_e19.rst`), a whole run from the spares stage
+with the stages up to the scan swap taken from E18 by their matching stamps.
+A1 is the metal-only ECO (`make a1`) on E19's final database, made with 16
+spare gates, 3 spare flops and 47 nets (`runs/a1_eco.rst`). Its layer
+comparison with A0 is clean and it adds, removes, resizes or moves no cell.
+The RTL is frozen (`runs/rtl_freeze.rst`). `runs/signoff.csv` holds the
+figures of both sign-off runs.
 
-The A1 stage on E19 fed the held flag's reset from the reset synchronizer's
-own output, which slowed the root of the reset tree by 64 ps, and A1's
-sign-off failed on setup at SS (−59.9 ps on clock gate enables behind the
-reset); the 17 checks that had finished before it was stopped passed. The A1
-script now takes the reset through a spare buffer beside the synchronizer
-(b67605a), and `make a1` with it met every path. A1's sign-off with it
-(`signoff run signoff/cupola_ssu_a1.toml -j 8 --record -D
-flow=build/flow_a1_fix -D a0=build/flow` at 4560304) passed every check that
-had finished, `slack` among them (setup at SS in `func` +1.3 ps and hold at
-FF +3.3 ps, A0's own paths), but its bench, gate-level, mutant and power
-checks were still running and it gave no verdict. Its layer comparison with
-A0 (16 base layers, 235,057 cells), scan shift (17 of 17 chains) and both
-steppings' views with their checks passed. No release has been made.
+| Target (the specification's) | Limit | A0 (E19) | A1 (on E19) | Run |
+|---|---|---|---|---|
+| Core clock at SS, 0.63 V, 100 C | 0.943 ns, setup slack ≥ 0 | +1.3 ps in `func` (`shift`: +760.8 ps) | +1.3 ps (`shift`: +760.0 ps) | sign-off |
+| Hold | slack ≥ 0 | +3.3 ps FF, both modes | +3.4 ps FF, both modes | sign-off |
+| Port registers within 5% of the mean clock arrival | 47.15 ps | 33.9 ps at SS, 25.8 ps at TT, 21.3 ps at FF | 33.9 ps at SS | sign-off |
+| Clock-pin slew at TT | 60 ps | 27.7 ps, 0 of 9,292 pins over | 27.7 ps | sign-off |
+| Clock-path transition, every tree pin, SS and FF, both modes | 60 ps (constraints) | 50.0 ps at worst (SS, `func`), 0 over | same tree | own check (A0), sign-off `electrical` (both) |
+| Slew, capacitance | Liberty limits | pass | pass | sign-off |
+| Placed standard cells (taps aside) | about 50,000 | 55,723 | 55,723 | sign-off |
+| Starting utilization | 48% | 49.0% placed | as A0 | own check |
+| Final utilization | | 64.6% of the row area | as A0 | own check |
+| Die (fixed at RTL freeze) | at most 17,874.2 µm², W = 2H | 189.072 × 94.536 µm, 17,874.1 µm² | as A0 | F1, sign-off |
+| SLVT share of cells | at most 28% | 10.21% | as A0 (no cell changed) | own check |
+| Spare cells | 2 to 3% of cell area, a set in every 25 µm window | 2.54%, 32 of 32 windows | 16 gates and 3 flops used | own check, A1 stage |
+| Setup slack left for the A1 gates (T2 advance, STATUS read) | 100 ps | 127.4 ps, 2,546.1 ps | used by A1 (+25.3 ps, +2,483.6 ps after the change) | own check, A1 stage |
+| Index to first beat | at most 16 cycles | 12 | 12 | bench `latency`, sign-off |
+| Sustained rate at R = SLOTS − 11 | at least 1,000 rows per 1,000 cycles | 1,000 | 1,000 | bench `workload`, sign-off |
+| Coverage, mutants, bench on RTL and netlists | sign-off bars | pass | pass (patched bench) | sign-off |
+| Equivalence, crossings, structure | sign-off bars | pass | pass, with the patched RTL and the held flag's crossing | sign-off |
+| Static IR drop per rail | at most 3% (21.0 mV) | VDD 12.80 mV (1.83%), VSS 9.46 mV (1.35%), estimates | VDD 12.73 mV (1.82%), VSS 9.38 mV (1.34%), estimates | sign-off |
+| DRC, LVS, routing | clean | clean | clean | sign-off |
+| Base layers and placement against A0 | no difference | | none, 16 layers and 235,057 cells | own check `layer-compare` |
+| Scan shift, every chain | pass | 17 of 17 | 17 of 17 | own check |
+| Hand-off views load and time in a parent session, LEF pins match the GDS | pass | pass at SS and FF, 1,571 pins | pass at SS and FF, 1,571 pins | own check `views-check` |
 
-| Target (the specification's) | Limit | Measured | Run |
-|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 0.943 ns, setup slack ≥ 0 | +1.3 ps in `func` (`shift`: +760.8 ps) | E19, sign-off |
-| Hold | slack ≥ 0 | +3.3 ps FF, `func` and `shift` | E19, sign-off |
-| Port registers within 5% of the mean clock arrival | 47.15 ps | 33.9 ps at SS, 25.8 ps at TT, 21.3 ps at FF | E19, sign-off |
-| Clock-pin slew at TT | 60 ps | 27.7 ps at worst, 0 of 9,292 pins over | E19, sign-off |
-| Clock-path transition, every tree pin, SS and FF, both modes | 60 ps (constraints) | 50.0 ps at worst (SS, `func`), 0 over | E19, own check and sign-off `electrical` |
-| Slew, capacitance | Liberty limits | pass | E19, sign-off |
-| Placed standard cells (taps aside) | about 50,000 | 55,723 | E19, sign-off |
-| Starting utilization | 48% | 49.0% placed | E19, own check |
-| Final utilization | | 64.6% of the row area | E19, own check |
-| Die (fixed at RTL freeze) | at most 17,874.2 µm², W = 2H | 189.072 × 94.536 µm, 17,874.1 µm² | F1, E19 sign-off |
-| SLVT share of cells | at most 28% | 10.21% | E19, own check |
-| Spare cells | 2 to 3% of cell area, a set in every 25 µm window | 2.54%, 32 of 32 windows | E19, own check |
-| Setup slack left for the A1 gates (T2 advance, STATUS read) | 100 ps | 127.4 ps, 2,546.1 ps | E19, own check |
-| Index to first beat | at most 16 cycles | 12 | bench `latency`, E19 sign-off |
-| Sustained rate at R = SLOTS − 11 | at least 1,000 rows per 1,000 cycles | 1,000 | bench `workload`, E19 sign-off |
-| Coverage, mutants, bench on RTL and netlists | sign-off bars | pass | E19, sign-off |
-| Equivalence, crossings, structure | sign-off bars | pass | E19, sign-off |
-| Static IR drop per rail | at most 3% (21.0 mV) | VDD 12.80 mV (1.83%), VSS 9.46 mV (1.35%), estimates | E19, sign-off |
-| DRC, LVS, routing | clean | clean | E19, sign-off |
+Every figure comes from `make signoff` at c93591d on E19 and its A1 stage,
+except the A1 stage's own path slacks, which its flow timing gives. The
+own checks of A0 (floorplan, utilization, clock-path transition at every
+tree pin, four-state reset check on the RTL and the final netlist, scan
+shift, A1 readiness and slack, SLVT share, spares) and of A1 (layer
+comparison, scan shift, views of both steppings) all passed. Figures that
+rest on the register files' typical-only views and behavioural models are
+estimates. Sign-off takes each register file's power from the kit's typical
+Liberty view, 5.83 mW at the workload, where the specification budgets
+2.5 mW for a staging bank and 1.5 mW for the index queue, so its IR drop is
+judged at more than twice the budgeted macro current.
 
-The own checks of `make signoff-a0` (floorplan, utilization, clock-path
-transition at every tree pin, four-state reset check on the RTL and the
-final netlist, scan shift through all 17 chains, A1 readiness and slack,
-SLVT share, spares) all passed on E19. The run table and a record of each run that decided
-something are in `runs/`. Figures that rest on the
-register files' typical-only views and behavioural models are estimates.
-Sign-off takes each register file's power from the kit's typical Liberty
-view, 5.83 mW at the workload, where the specification budgets 2.5 mW for a
-staging bank and 1.5 mW for the index queue, so its IR drop is judged at
-more than twice the budgeted macro current.
+Open at release 1.0, with their reasons in the integration notes: the
+Liberty views carry no on-chip variation and no view of mode `shift` is
+written; the route, global-route, ECO-route and A1-stage timing reports read
+the constraints before the parasitics, so their port-path figures are off by
+the reference register's offset (the ECO rounds and sign-off read them in
+the right order); the first ECO round's route on E19 left 269 markers,
+most of them on the round's own slew buffer nets in the macro row, which
+the later rounds cleared, and why E18 left only 35 was not analysed. The run
+table and a record of each run that decided something are in `runs/`.
 
 ## Layout of the repository
 
@@ -127,7 +122,7 @@ serial. Other targets:
 
 | Target | Does |
 |---|---|
-| `make signoff` | the flow from synthesis to GDS where its inputs changed, then A0's whole `signoff` run and own checks beside the A1 stage, A1's whole `signoff` run, its layer comparison and scan shift, and both steppings' views with their checks; logs in `build/signoff_a0.log` and `build/signoff_a1.log` (hours) |
+| `make signoff` | the flow from synthesis to GDS where its inputs changed, then A0's whole `signoff` run and own checks beside the A1 stage, A1's whole `signoff` run, its layer comparison and scan shift, and both steppings' views with their checks; logs in `build/signoff_a0.log` and `build/signoff_a1.log` (2 h 51 min in run S1, with every flow stage current) |
 | `make signoff-a0`, `make signoff-a1` | one stepping's part of `make signoff`, on the final database at hand |
 | `make a1`, `make layer-compare`, `make a1-scan-shift` | the A1 stage from A0's final database, and its own checks |
 | `make synth floorplan pdn scan_swap spares place scan_stitch cts global_route route eco eco_route eco2 eco2_route eco3 eco3_route gds` | one flow stage each, restarting from the stage whose inputs changed |
