@@ -45,6 +45,12 @@ Its own timing report gives −15.5 ps at SS on A0's paths, where sign-off
 gives +1.3 ps, because the A1 stage reads the constraints before the
 parasitics (listed as open in the README).
 
+After the run, ``make layer-compare LAYER_PICTURE=runs/a1_changes_s1.png`` drew the wiring
+that A1 added (red) and took up (blue) over A0's cells, in the 120 × 46 µm
+window around the change: 1,337 shapes added and 513 taken up on M1 to M7.
+
+.. image:: a1_changes_s1.png
+
 Results
 =======
 
