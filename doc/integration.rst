@@ -424,8 +424,8 @@ Sign-off status
 
 ``make signoff`` at commit c93591d, in a fresh checkout whose flow stages
 were all current, signed off both steppings. ``signoff run --release`` then
-passed for A0 at c93591d and for A1 at commit b68f279, which differs from
-c93591d only in the recorded figures and these notes.
+passed on both at commit b68f279, which differs from c93591d only in the
+recorded figures and these notes.
 
 .. list-table::
    :header-rows: 1

@@ -123,10 +123,18 @@ the flow or sign-off reads, and A1's release run was made there:
    PASS  record       19 of 19 items passed, 0 s
    SIGNOFF PASS cupola_ssu_a1: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
-It took 71 minutes, beside a second release run of A0 at b68f279 on four
-cores (``-j 4``), which had passed every check that had finished (lock,
-design, structure, crossings, equivalence, LVS, parasitics, electrical,
-slack, corners) and was still running when this record was written.
+It took 71 minutes. A second release run of A0, at b68f279 on four cores
+beside it, passed as the first had:
+
+.. code-block:: text
+
+   signoff run signoff/cupola_ssu.toml --release -j 4
+   ...
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS cupola_ssu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+It took 1 h 53 min, most of it in the netlist simulators' builds on four
+cores.
 
 Not run
 =======

@@ -23,8 +23,8 @@ signoff` at c93591d, in a fresh checkout whose flow stages were all current
 from the E19 run, gave **SIGNOFF PASS** for `cupola_ssu` (A0, 28 checks
 passed, 6 not applicable) and for `cupola_ssu_a1` (A1, 29 passed, 5 not
 applicable), and every own check passed. `signoff run --release` then gave
-SIGNOFF PASS for A0 at c93591d and for A1 at b68f279, which adds only the
-two steppings' recorded figures and notes to c93591d. The record `runs/release_1_0.rst` gives the
+SIGNOFF PASS on both configurations at b68f279, which adds only the two
+steppings' recorded figures and notes to c93591d (A0's also at c93591d). The record `runs/release_1_0.rst` gives the
 runs, their times and what was taken from earlier runs.
 
 A0 is run E19 (`runs/closure_e19.rst`), a whole run from the spares stage
