@@ -27,10 +27,11 @@ the A1 made with the script before b67605a, and with it A1's views.
                         SIGNOFF PASS cupola_ssu_a1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
                         views a1, then own checks: layer-compare a1-scan-shift views-check views-check-a1, all pass
 
-Both sign-off runs took about two hours of their time building the netlists'
-simulators one after another (bench, gate-level and mutant runs). A0's run
-finished at 12:07 and its own checks at about 12:27. A1's mutants finished
-last, 2 h 13 min after its start.
+A0's sign-off gave its verdict at 12:07, 73 minutes after it started, and
+its own checks had finished by 12:27. A1's sign-off started after the A1
+stage and its mutants finished last, 2 h 13 min later. In both, the builds
+of the netlist simulators for the bench, gate-level and mutant checks,
+which ran one after another, took most of the time.
 
 The A1 stage made the same change as in E19's trial with the fixed script:
 
