@@ -291,9 +291,10 @@ proc spare_gate {kind output inputs {near {}}} {
 # set, because the port budgets of the sign-off SDC helpers refuse a second
 # mode's SDC in one session. The func session extracts, stops on an open
 # net and writes the chain report. The shift session reads its SPEF.
+# The constraints come after the parasitics, because the port budgets'
+# reference register is picked while they are read, and the parasitics are
+# read once more after them, as sign-off does.
 if {$timing_mode ne ""} {
-  read_sdc [expr {$timing_mode eq "shift" ? $::env(SDC_SHIFT) : $::env(SDC_FUNC)}]
-  set_propagated_clock [all_clocks]
   set spef $::env(FLOW_DIR)/objects/a1.spef
   if {$timing_mode eq "func"} {
     read_extracted_parasitics $spef {ss ff}
@@ -301,6 +302,11 @@ if {$timing_mode ne ""} {
     foreach corner {ss ff} {
       read_spef -corner $corner $spef
     }
+  }
+  read_sdc [expr {$timing_mode eq "shift" ? $::env(SDC_SHIFT) : $::env(SDC_FUNC)}]
+  set_propagated_clock [all_clocks]
+  foreach corner {ss ff} {
+    read_spef -corner $corner $spef
   }
 
   # Opens

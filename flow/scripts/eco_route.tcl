@@ -114,7 +114,14 @@ write_def $::env(FLOW_DIR)/final.def
 write_verilog $::env(FLOW_DIR)/final.v
 
 # Record
-read_extracted_parasitics $::env(FLOW_DIR)/objects/${eco_stage}.spef {ss ff}
+# Constraints again on the extracted wires, then the wires once more, as in
+# the route stage's record
+set spef $::env(FLOW_DIR)/objects/${eco_stage}.spef
+read_extracted_parasitics $spef {ss ff}
+read_constraints_propagated
+foreach corner {ss ff} {
+  read_spef -corner $corner $spef
+}
 report_corners $::env(FLOW_DIR)/reports/${eco_stage}_timing.txt
 report_checks -path_delay max -group_path_count 20 -format end -scenes ss > $::env(FLOW_DIR)/reports/${eco_stage}_setup_worst20.txt
 report_checks -path_delay max -fields {slew capacitance fanout} -scenes ss > $::env(FLOW_DIR)/reports/${eco_stage}_setup_path.txt

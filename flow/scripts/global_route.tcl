@@ -22,6 +22,11 @@ if {[catch {global_route -congestion_iterations 50 -verbose \
 }
 
 # Repair
+# The port budgets' reference register is picked while the constraints are
+# read, so they are read again on the routed estimate, and the estimate made
+# once more after them, as sign-off reads constraints after the wires.
+estimate_parasitics -global_routing
+read_constraints_propagated
 estimate_parasitics -global_routing
 report_corners $::env(FLOW_DIR)/reports/global_route_before_repair.txt
 # In R3, 336 pins were over the 320 ps slew limit at SS once routed, most

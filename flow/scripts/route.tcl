@@ -32,7 +32,15 @@ check_placement -verbose
 write_stage route
 
 # Record
-read_extracted_parasitics $::env(FLOW_DIR)/objects/route.spef {ss ff}
+# The port budgets' reference register is picked while the constraints are
+# read, so they are read again on the extracted wires, and the wires once
+# more after them, as sign-off reads them.
+set spef $::env(FLOW_DIR)/objects/route.spef
+read_extracted_parasitics $spef {ss ff}
+read_constraints_propagated
+foreach corner {ss ff} {
+  read_spef -corner $corner $spef
+}
 report_corners $::env(FLOW_DIR)/reports/route_timing.txt
 report_checks -path_delay max -group_path_count 20 -format end -scenes ss > $::env(FLOW_DIR)/reports/route_setup_worst20.txt
 report_checks -path_delay max -fields {slew capacitance fanout} -scenes ss > $::env(FLOW_DIR)/reports/route_setup_path.txt
