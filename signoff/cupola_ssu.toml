@@ -1,5 +1,5 @@
 # Cupola-SSU A0: implementation settings for sign-off
-include = ["signoff/cupola_ssu.limits.toml", "signoff/cupola_ssu.power.toml"]
+include = ["signoff/cupola_ssu.limits.toml", "signoff/cupola_ssu.power.toml", "signoff/cupola_ssu.goals.toml"]
 design = "design.json"
 patience = 4
 

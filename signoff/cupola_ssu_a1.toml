@@ -1,5 +1,5 @@
 # Cupola-SSU A1: the metal-only stepping, judged against A0's final database
-include = ["signoff/cupola_ssu.limits.toml", "signoff/cupola_ssu.power.toml"]
+include = ["signoff/cupola_ssu.limits.toml", "signoff/cupola_ssu.power.toml", "signoff/cupola_ssu.goals.toml"]
 design = "design_a1.json"
 patience = 4
 
