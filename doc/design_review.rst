@@ -5,7 +5,10 @@ Cupola-SSU design review
 The block's architecture was reviewed against its requirements by working
 concrete cases through it, and each fault below was fixed before design work.
 R2-1 to R2-3 came up later, when the tracker rules were worked through again
-cycle by cycle, and went through the same review. Bench runs are selected by
+cycle by cycle, and went through the same review. CT-1 to CT-5 came from the
+review of the rebuilt clock tree and scan order of release 1.1 (specification,
+sections Clock tree and DFT), hunting in shift mode, at the register files'
+clock pins, in the ``pclk`` tree and against the A1 stepping's needs. Bench runs are selected by
 ``+test=NAME``. The Murphi models run with ``make model``. Results are kept in
 the run records, not here.
 
@@ -149,3 +152,55 @@ the run records, not here.
        size rule picks it.
      - first synthesis run record, ``+test=workload``, ``+test=latency``
        (L = 12 behind the cap)
+   * - CT-1
+     - The A1 stall change may find no net for the allocation
+     - A0 anchors the T2 advance, not the allocate term that A1 must AND with
+       fewer than two free slots. If synthesis folds the 59-way merge hit into
+       the stall's OR, the ECO has no point to connect to.
+     - none
+     - No change. Synthesis is the same in 1.1. On E19 the A1 stage found
+       the merge hit among the inputs of the T2 advance anchor's driver and
+       made the change with it, ``t1_valid``, ``t1_last`` and the free count,
+       and its equivalence with the patched RTL passed.
+     - ``make a1`` and A1 sign-off ``equiv`` on the 1.1 database
+   * - CT-2
+     - A gate clone's enable path is shorter than a cycle
+     - A clone's clock pin is a level-1 input, so it sees the clock one leaf
+       driver (about 25 ps at SS) before the registers that launch its
+       enable. The row gates' enables come from the T2 advance, which keeps
+       100 ps for A1.
+     - minor
+     - The plan states the enable budget as the cycle less one leaf driver
+       and the gate's setup. The T2 advance reserve counts paths into gate
+       enables.
+     - sign-off ``slack`` (clock gating checks), own check ``a1-slack``
+   * - CT-3
+     - The register files' lead still leaves hold repair at their inputs
+     - At a 40 ps lead at FF, a 50 ps hold time, 25 ps clock-to-output and
+       8 ps uncertainty leave about +7 ps before OCV and +3 ps after it,
+       under the tree stage's 10 ps hold margin, so most of the 1,300 inputs
+       are still repaired.
+     - minor
+     - One lead per corner, measured at the tree stage, and the hold cells
+       counted by the endpoint kind they serve, so the lead can be set from
+       the count.
+     - tree stage record, sign-off ``slack`` hold at FF
+   * - CT-4
+     - The port-register ECO step corrects early gated registers only
+     - The timing ECO delays a gate whose port registers arrive more than
+       10 ps before the median. A late port register, or an early one on an
+       ungated leaf, is not corrected.
+     - minor
+     - The tree gives every register the same number of cells, so port
+       registers are meant to meet 47.15 ps by construction. The ECO step
+       now acts only on a gate whose earliest port register is more than
+       40 ps before the mean of all port registers.
+     - sign-off ``clocks`` (port registers at every corner)
+   * - CT-5
+     - The read address crosses the whole macro row
+     - One ``bank_read_row`` register drives all eight banks over about
+       131 µm, and the register files' lead of about 80 ps at SS comes off
+       that path.
+     - minor
+     - None in the plan. The path is timed like any other.
+     - tree stage and global route setup at SS, sign-off ``slack``

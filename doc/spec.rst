@@ -439,15 +439,55 @@ Clock tree
 ----------
 
 One ``clk`` tree starts at the middle of the north edge, and one ``pclk`` tree
-at its pin in the east half of that edge. Each clock pin gets a buffer beside
-it, because the constraints drive the ports with ``BUFx2`` cells, which gave
-104 ps at a root buffer 45 µm away. The register files' clock pins are taken
-off ``clk`` before the trees are built and hung afterwards on ungated leaves
-of the register tree, each pin through a buffer of its own beside it. The two
-pins of a bank load 25 fF each and lie 31 µm apart, so one buffer for both
-left over 60 ps at SS. Clock gates are sized up from the wrapper's ``ICGx1``
-to ``ICGx3``, which is one track wider, because an ``ICGx1`` drove its
-subtree's root buffer with up to 92 ps.
+at its pin in the east half of that edge. Both are built by the tree stage's
+own script, level by level from the registers up, so that every register
+sees the same number of tree cells from its clock pin and the tree needs no
+padding.
+
+The registers of each clock net (a clock port or a clock gate's output) are
+first cut into leaves of at most 16 registers within 22 µm on either side
+and 36 µm of width and height together. Longer or larger leaves gave 80 to
+90 ps of slew at TT on routed wires (E14, R6). The scan stitch forms the
+leaves, so that it can order the chains by them, and marks each register
+with its leaf number. There are about 1,640 leaves.
+
+Every leaf gets one driver in its middle. An ungated leaf gets a
+``BUFx12f``. A gated leaf gets a clock gate of its own, so a gate whose
+registers spread over several leaves is cloned, one copy to each leaf, each
+copy with the gate's enable and test enable. The slot line registers, for
+example, are bit-sliced by the slot read and spread over about
+90 × 50 µm, so each line gate becomes about ten clones. Cloning puts every
+gate at the middle of the registers it drives, takes the gated subtrees
+out of the tree (1.0 had one under each of the 257 gates), and clocks every
+gate as late as a leaf buffer. An enable path then has the cycle less one
+leaf driver's delay (about 25 ps at SS) and the gate's setup, where a gate
+over a subtree of its own lost the whole subtree's delay. A copy is sized for its leaf: ``ICGx3`` for up to six registers,
+``ICGx5`` up to eleven and ``ICGx8DC`` above, which keeps it within about
+10 ps of a ``BUFx12f`` leaf driver at SS. The equivalence check compares each
+register's gated clock, and it fails when one clone is given another gate's
+enable.
+
+The leaf drivers are level 1. Each pass then groups the nodes of one level
+under ``BUFx12f`` drivers of the next, at most eight to a driver and within
+40 µm of width and height together, so that no input lies more than 20 µm
+from its driver. A node that finds no partner gets its driver 20 µm towards
+the middle of the core, so that the sparse corners close in on the dense
+middle a few levels up, and the pass ends with one node. The clock pin's
+buffer drives it through a buffer every 20 µm. The port buffer is needed
+because the constraints drive the ports with ``BUFx2`` cells, which gave
+104 ps at a root buffer 45 µm away (E17). The ``pclk`` tree is built the same
+way towards the middle of its 194 registers.
+
+The register files' clock pins each get a buffer beside the pin, as two
+pins of a bank load 25 fF each and lie 31 µm apart. These buffers join the
+tree at level 4, so a register file is clocked three levels before the
+registers around it, about 80 ps at SS and 40 ps at FF. A register file
+input needs 50 ps of hold and the registers that write it launch about
+25 ps after their clock at FF, so a register file clocked with the
+registers needed about five hold buffers on each of its 1,300 inputs (1.0).
+The same lead is setup margin on the read data into the capture registers
+and is taken from the write and read address paths, which start at
+registers beside the banks.
 
 Every pin of both trees is held to a clock-path transition of 60 ps, set in
 both modes' constraints and met at SS. The specification's bar is 60 ps at
@@ -457,65 +497,49 @@ below TT, so a tree that meets 60 ps at SS meets the bar everywhere.
 An own check reads the slew at every pin of the trees on the final layout,
 in both modes at both corners, and fails where one is over.
 
-The builder meets this only at the trunks, which it buffers every 20 µm.
-Below about 200 registers it forms no clusters and hangs up to 15 registers
-on each net of its last level wherever its sub-region puts them, and its last
-level can spread a few buffers over the width of the macro row. ASAP7's clock
-wires take about 40 ohm per µm once routed, and the router takes a net that
-crosses the macro row's channels over twice its length. In E17 a slot's line
-leaf of 12 registers spread over 34 x 49 µm and reached 89 ps at SS, and a
-last-level net of the drain's ``capture_clk`` (nine leaf buffers over
-52 x 21 µm) routed 190 µm and reached 204 ps. The tree stage therefore bounds
-every net after the builder:
-
-* a net that reaches registers is halved until each group has at most 16
-  registers within 22 µm on either side and 36 µm of width and height
-  together, and each group gets a ``BUFx12f`` in its middle;
-* no sink of any tree net may lie more than 20 µm from its driver. A wider
-  net is split into groups of at most 12 sinks and 16 µm on a side under
-  buffers of their own, and a sink far from the rest gets a repeater every
-  20 µm on the way.
-
-These buffers deepen some branches and not others, by up to nine levels,
-which doubled the spread of register clock arrivals against the builder's
-own tree. Below each net, every branch is then padded at its head with
-buffers to the depth of its deepest sibling, so that every register sees the
-same number of added buffers, as the builder's balancing assumed.
-
-The stage judges reach before it legalizes, so a buffer that it or the
-builder put over a staging bank can end up to 12 µm away, on the far side
-of the bank from its loads. The first timing ECO round therefore buffers
-every clock net with a pin above 54 ps on the extracted wires. On R7 that
-took 18 buffers on 10 nets.
-
-The builder also balances the gated subtrees only coarsely against the
-ungated register tree. In R5 the west input registers behind the tile write
-gate were clocked about 40 ps before the median of all port registers and
-the ungated port registers up to 43 ps after it, while every port register
-must stay within 5% of the period (47.15 ps) of the mean. The timing ECO
-therefore delays each clock gate whose port registers arrive more than
-10 ps before that median, with a buffer ahead of its clock pin, one at a
-time and at most four. On R5 it delayed six gates with nine buffers.
+A driver whose spot falls over a register file or its 1 µm halo is moved to
+the nearest side of it before legalization, because legalization put such
+cells up to 12 µm away on the far side of a bank (R7). The first timing ECO
+round buffers every clock net with a pin above 54 ps on the extracted
+wires. Every port register must stay within 5% of the period (47.15 ps) of
+the mean arrival. Because all registers have the same number of tree cells,
+the tree is meant to meet this by itself. The timing ECO corrects only what
+is left, with a buffer ahead of the clock pin of a gate whose earliest port
+register arrives more than 40 ps before the mean of all port registers.
 
 Hold repair after the tree and after global routing may use the kit's HB
 delay cells, which the platform otherwise keeps out of mapping. They need
 about a third as many cells as buffers for the same repair.
+
+Shift mode uses the same tree. Every clock gate, clones included, is held
+open by ``scan_en`` on its test enable, so in shift every leaf is clocked and
+the gated leaves see exactly the delays of ``func``.
 
 DFT
 ===
 
 The design is full scan. After synthesis a script swaps every flop for
 ``SDFH`` and, after placement, stitches 16 chains on ``clk`` and one on
-``pclk`` by location, with ``scan_in[k]`` and ``scan_out[k]`` as chain k.
-The chains follow a serpentine through bands of eight rows and are balanced
-to within two flops. In the trial netlist the 16 ``clk`` chains hold 566
-flops each and the ``pclk`` chain 194, spare flops included. Every stage
-inverts, since ``SDFH`` has only QN, and every chain has an even length, so
-``scan_out[k]`` carries ``scan_in[k]`` uninverted. No chain ends on the first
-stage of a synchronizer, which always shifts straight into its own second
-stage. Shift runs at 100 MHz in ``shift`` mode,
-where every clock gate is held open by its test enable. The macros are not
-scanned. A scan shift simulation through every chain checks the stitching.
+``pclk``, with ``scan_in[k]`` and ``scan_out[k]`` as chain k. The chains
+follow the clock leaves. Leaves are walked in bands 16 µm high from north to
+south, west to east in the first band and east to west in the next, and
+each leaf's registers are walked in bands of eight rows the same way, so a
+chain leaves a leaf only after passing through all of it. A chain step
+between two registers of one leaf has no clock skew, and only the steps
+between leaves (about one in six) can need hold repair in ``shift``. The
+chains are balanced to within two flops: the 16 ``clk`` chains hold 568 or
+569 flops and the ``pclk`` chain 194, spare flops included. Every stage
+inverts, since ``SDFH`` has only QN, so a chain of odd length delivers
+``scan_in[k]`` inverted at ``scan_out[k]``, which the chain report states.
+
+No chain ends on the first stage of a synchronizer, which always shifts
+straight into its own second stage. The two stages count as one unit in
+the leaves and in the chain cut, so they share a leaf. Shift runs at
+100 MHz in ``shift`` mode, where every clock gate is held open by its test
+enable. Spare flops hang on ungated leaves of the root trees and sit in the
+chains, so the A1 stepping can use them without touching a gate. The macros
+are not scanned. A scan shift simulation through every chain checks the
+stitching.
 
 Spare cells
 ===========

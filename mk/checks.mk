@@ -81,3 +81,14 @@ scan-shift:
 	scripts/scan_shift --report $(SCAN_REPORT) --work build/scan $(SCAN_NETLIST)
 
 .DEFAULT_GOAL := $(checks_default_goal)
+
+# Clock tree cells by role and hold cells by stage and endpoint kind
+CENSUS_DB ?= $(FLOW_DIR)/final.odb
+census_stages = $(foreach stage,cts global_route eco eco2 eco3,$(stage):$(abspath $(FLOW_DIR))/$(stage).odb)
+
+.PHONY: clock-census
+clock-census:
+	@mkdir -p $(FLOW_DIR)/reports
+	@CENSUS_DB=$(abspath $(CENSUS_DB)) CENSUS_STAGES='$(census_stages)' $(OPENROAD) -no_init -exit scripts/clock_census.tcl \
+		> $(FLOW_DIR)/logs/clock_census.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/clock_census.log; exit 1; }
+	@sed -n '/^clock tree cells/,$$p' $(FLOW_DIR)/logs/clock_census.log | tee $(FLOW_DIR)/reports/clock_census.txt

@@ -1,15 +1,18 @@
 # Clock trees, timing repair at both corners and legalization
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] clock_leaves.tcl]
 read_stage_corners scan_stitch
 read_constraints
 unset_case_analysis [get_ports scan_en]
 
+set db [ord::get_db]
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
 
-# Register file clocks off the tree
-# The builder would put the nine macros on a tree of their own, clocked well
-# ahead of the registers that feed them. They join the register tree after.
+# Register file clocks off clk
+# They join the register tree at a level of their own, below.
 set macro_clocks {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
@@ -23,389 +26,323 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Clock gates sized up
-# The wrapper's ICGx1 drove the root buffer of its subtree with up to 92 ps
-# of slew at SS, estimated before routing, against the clock-path limit of
-# 60 ps. ICGx3 is one track wider.
+# Spots for tree cells
+# A spot over a register file or its halo moves to the nearest side of it,
+# since legalization would otherwise put the cell on the far side, up to
+# 12 um from its loads.
+set buffer_master [$db findMaster BUFx12f_ASAP7_75t_L]
+set halo [expr {1 * $dbu}]
+set macro_boxes {}
 foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[is_clock_gate $master]} {
-    $inst swapMaster [[ord::get_db] findMaster [string map {ICGx1_ ICGx3_} [$master getName]]]
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+      [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
   }
 }
 
-# Trees
-# The platform's clock wire estimate is M2-like. The trunks run on M5 and
-# above, and M5 has less than half the resistance. A buffer every 20 um on
-# the trunks, placed and balanced by the builder itself, leaves 331
-# repeaters to the reach bound below instead of 527.
-set_wire_rc -clock -layer M5
-set_routing_layers -signal M2-M7 -clock M4-M7
-clock_tree_synthesis \
-  -root_buf BUFx16f_ASAP7_75t_L \
-  -buf_list {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
-  -sink_clustering_enable \
-  -sink_clustering_size 20 \
-  -sink_clustering_max_diameter 30 \
-  -repair_clock_nets \
-  -distance_between_buffers 20
-set dbu [$block getDbUnitsPerMicron]
+proc free_spot {x y} {
+  global core macro_boxes buffer_master
+  set x [expr {round(min(max($x, [$core xMin]), [$core xMax] - [$buffer_master getWidth]))}]
+  set y [expr {round(min(max($y, [$core yMin]), [$core yMax] - [$buffer_master getHeight]))}]
+  foreach box $macro_boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1} continue
+    set moves [list [list [expr {$x - $x0}] [expr {$x0 - [$buffer_master getWidth]}] $y] \
+      [list [expr {$x1 - $x}] $x1 $y] [list [expr {$y1 - $y}] $x $y1]]
+    if {$y0 > [$core yMin] + [$buffer_master getHeight]} {
+      lappend moves [list [expr {$y - $y0}] $x [expr {$y0 - [$buffer_master getHeight]}]]
+    }
+    lassign [lindex [lsort -real -index 0 $moves] 0] distance x y
+  }
+  return [list $x $y]
+}
 
-# Sinks of a tree net, at their pins
-# Dummy loads stay where the builder put them, on their own net.
-proc tree_sinks {net} {
-  set sinks {}
+# A tree cell drives a new net that takes over the given input pins. Each
+# role has its own name, so the tree's make-up can be read from a netlist.
+set tree_cells [dict create]
+proc tree_buffer {role x y loads} {
+  global block buffer_master tree_cells
+  dict incr tree_cells $role
+  set name clk${role}_[dict get $tree_cells $role]
+  set buffer [odb::dbInst_create $block $buffer_master $name]
+  $buffer setLocation {*}[free_spot $x $y]
+  $buffer setPlacementStatus PLACED
+  set output [odb::dbNet_create $block ${name}_net]
+  $output setSigType CLOCK
+  [$buffer findITerm Y] connect $output
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  return $buffer
+}
+
+# A node is a tree cell's input pin and its place: {iterm x y}
+proc node {inst pin} {
+  lassign [$inst getLocation] x y
+  set master [$inst getMaster]
+  return [list [$inst findITerm $pin] [expr {$x + [$master getWidth] / 2}] [expr {$y + [$master getHeight] / 2}]]
+}
+
+proc centre {nodes} {
+  set xs [lsort -integer [lmap node $nodes {lindex $node 1}]]
+  set ys [lsort -integer [lmap node $nodes {lindex $node 2}]]
+  return [list [expr {([lindex $xs 0] + [lindex $xs end]) / 2}] [expr {([lindex $ys 0] + [lindex $ys end]) / 2}]]
+}
+
+# Levels
+# A node's level counts the tree cells from its input to the registers,
+# itself included, so a leaf driver is at level 1. Each pass groups the
+# nodes of one level under drivers of the next, at most eight to a driver
+# and within 40 um of width and height together, so that no input lies more
+# than 20 um from its driver. A node that finds no partner gets its driver
+# 20 um towards the attractor, the middle of the whole tree, so that lone
+# nodes close in. Near the top the nodes are too sparse for that: once a
+# pass would group fewer than two in five, the nodes are paired by count
+# alone, each pair driven from its midpoint, so both wires of a pair are
+# equally long. Every branch of such a pass gets the same number of
+# repeaters, one for each 40 um of the pass's longest branch beyond the
+# first, so the levels stay equal (two loads at 40 um take about the wire
+# delay of eight at 20 um). Pairs gave 56 ps of spread at SS on the
+# placement estimate against 70 ps for groups of four, one level more.
+# Nodes that enter higher up, the register file clocks, join at their own
+# level. The pass ends with one node, whose level is returned with it.
+set reach [expr {20 * $dbu}]
+proc build_levels {entries attractor role} {
+  global reach
+  lassign $attractor attractor_x attractor_y
+  set top [lindex [lsort -integer [dict keys $entries]] end]
+  set level 1
+  set current [expr {[dict exists $entries 1] ? [dict get $entries 1] : {}}]
+  while {$level < $top || [llength $current] > 1} {
+    set next {}
+    set repeats 0
+    if {[llength $current]} {
+      set items [lmap node $current {list {*}$node 1}]
+      set groups [bounded_groups $items 8 30.0 40.0]
+      set sparse [expr {[llength $current] > 1 && [llength $groups] > 0.6 * [llength $current]}]
+      if {$sparse} {
+        set groups [bounded_groups $items 2 1e6 1e6]
+        set longest 0
+        foreach group $groups {
+          lassign [centre $group] x y
+          foreach item $group {
+            set longest [expr {max($longest, abs([lindex $item 1] - $x) + abs([lindex $item 2] - $y))}]
+          }
+        }
+        set repeats [expr {max(0, int(ceil($longest / (2.0 * $reach))) - 1)}]
+      }
+      foreach group $groups {
+        lassign [centre $group] x y
+        if {[llength $group] == 1} {
+          set distance [expr {abs($attractor_x - $x) + abs($attractor_y - $y)}]
+          set step [expr {$distance > $reach ? $reach / double($distance) : 1.0}]
+          set x [expr {$x + $step * ($attractor_x - $x)}]
+          set y [expr {$y + $step * ($attractor_y - $y)}]
+        }
+        set loads {}
+        foreach item $group {
+          lassign $item load load_x load_y
+          for {set step $repeats} {$step >= 1} {incr step -1} {
+            set fraction [expr {$step / double($repeats + 1)}]
+            set repeater [tree_buffer $role [expr {$x + $fraction * ($load_x - $x)}] \
+              [expr {$y + $fraction * ($load_y - $y)}] [list $load]]
+            set load [lindex [node $repeater A] 0]
+          }
+          lappend loads $load
+        }
+        set driver [tree_buffer $role $x $y $loads]
+        lappend next [node $driver A]
+      }
+    }
+    for {set step 0} {$step <= $repeats} {incr step} {
+      incr level
+      if {$step < $repeats && [dict exists $entries $level]} {
+        error "level $level has entries that the repeaters of a sparse pass skip"
+      }
+    }
+    if {[dict exists $entries $level]} {
+      lappend next {*}[dict get $entries $level]
+    }
+    set current $next
+  }
+  return [list $level [lindex $current 0]]
+}
+
+# Leaves
+# The scan stitch cut every register net into leaves. Each leaf gets a
+# driver in its middle, which is at most 11 um on a side from any of its
+# registers.
+proc leaf_nodes {net} {
+  set leaves [dict create]
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && ![string match clkload* [$inst getName]]} {
-      lassign [$iterm getAvgXY] found x y
-      if {!$found} {
-        lassign [$inst getLocation] x y
-      }
-      lappend sinks [list $iterm $x $y]
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK" && [is_flop [$inst getMaster]]} {
+      dict lappend leaves [clock_leaf $inst] [list $iterm {*}[clock_pin_location $inst]]
     }
   }
-  return $sinks
+  set nodes {}
+  dict for {leaf registers} $leaves {
+    set driver [tree_buffer leaf {*}[centre $registers] [lmap register $registers {lindex $register 0}]]
+    lappend nodes [node $driver A]
+  }
+  return $nodes
 }
 
-proc driver_of {net} {
+# Middle of the registers on a net, through its gates
+proc register_centre {net} {
+  set xs {}
+  set ys {}
   foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK" && [is_flop [$inst getMaster]]} {
+      lassign [clock_pin_location $inst] x y
+      lappend xs $x
+      lappend ys $y
     }
   }
-  return {}
+  return [list [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
+    [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]]
 }
 
-proc span {sinks} {
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  set xs [lsort -integer [lmap sink $sinks {lindex $sink 1}]]
-  set ys [lsort -integer [lmap sink $sinks {lindex $sink 2}]]
-  return [list [expr {([lindex $xs end] - [lindex $xs 0]) / double($dbu)}] \
-    [expr {([lindex $ys end] - [lindex $ys 0]) / double($dbu)}]]
+# Clock gates at the leaves
+# A gate whose registers spread over several leaves is cloned, one gate to
+# each leaf, in the leaf's middle and driving its registers directly. The
+# clones share the gate's enable and test enable, so each register sees the
+# same gated clock, and every gate becomes a leaf driver on the common tree.
+# A gate high above a subtree of its own gave its enable path up to 130 ps
+# less time (R7: the slot line gates). Each gate is sized for its leaf:
+# ICGx3 up to six registers, ICGx5 up to eleven, ICGx8DC above, which keeps
+# the gates within about 10 ps of a BUFx12f leaf driver at SS.
+proc gate_master {registers} {
+  set size [expr {$registers <= 6 ? "ICGx3" : ($registers <= 11 ? "ICGx5" : "ICGx8DC")}]
+  return [[ord::get_db] findMaster ${size}_ASAP7_75t_L]
 }
 
-# Sinks halved along the longer side until every group has at most
-# max_count sinks, at most max_side um on either side and at most max_sum
-# um of width and height together
-proc sink_groups {sinks max_count max_side max_sum} {
-  lassign [span $sinks] width height
-  if {[llength $sinks] < 2 || ([llength $sinks] <= $max_count && max($width, $height) <= $max_side && $width + $height <= $max_sum)} {
-    return [list $sinks]
+set gate_nodes {}
+set clones 0
+foreach inst [$block getInsts] {
+  if {![is_clock_gate [$inst getMaster]] || [string match *_leaf* [$inst getName]]} continue
+  if {[[[$inst findITerm CLK] getNet] getName] ne "clk"} {
+    error "clock gate [$inst getName] is not on clk"
   }
-  set axis [expr {$width >= $height ? 1 : 2}]
-  set sinks [lsort -integer -index $axis $sinks]
-  set half [expr {[llength $sinks] / 2}]
-  return [concat [sink_groups [lrange $sinks 0 [expr {$half - 1}]] $max_count $max_side $max_sum] \
-    [sink_groups [lrange $sinks $half end] $max_count $max_side $max_sum]]
-}
-
-# A new tree buffer at x y, driven from net, that takes over the given sinks
-set tree_buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
-set tree_buffer_count 0
-proc tree_buffer {net x y sinks} {
-  global tree_buffer_master tree_buffer_count
-  set block [ord::get_db_block]
-  set buffer [odb::dbInst_create $block $tree_buffer_master clktree_$tree_buffer_count]
-  $buffer setLocation [expr {round($x)}] [expr {round($y)}]
-  $buffer setPlacementStatus PLACED
-  set output [odb::dbNet_create $block clktreenet_$tree_buffer_count]
-  $output setSigType CLOCK
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $output
-  foreach sink $sinks {
-    [lindex $sink 0] disconnect
-    [lindex $sink 0] connect $output
-  }
-  incr tree_buffer_count
-  return $output
-}
-
-# Middle of the sinks' bounding box, so that none is further than half its
-# width and height from a buffer placed there
-proc centre {sinks} {
-  set xs [lsort -integer [lmap sink $sinks {lindex $sink 1}]]
-  set ys [lsort -integer [lmap sink $sinks {lindex $sink 2}]]
-  return [list [expr {([lindex $xs 0] + [lindex $xs end]) / 2.0}] [expr {([lindex $ys 0] + [lindex $ys end]) / 2.0}]]
-}
-
-# Builder buffers with more than eight loads take the next size up
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} continue
-  set driver [driver_of $net]
-  if {$driver eq "" || [[$driver getMaster] getName] ne "BUFx16f_ASAP7_75t_L"} continue
-  if {[llength [$net getITerms]] > 9} {
-    $driver swapMaster [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
-  }
-}
-
-# Register leaves bounded
-# Below about 200 registers the builder forms no clusters and hangs up to
-# 15 registers on each net of its last level, wherever its sub-region puts
-# them. A slot's line registers spread over 34 x 49 um that way, took 118 um
-# of wire once routed, and reached 85 ps of slew at their clock pins at TT
-# (E14). Long thin leaves of 20 registers over 30 x 7 um still reached 81 ps
-# once the area alone was bounded (R6). Every net that reaches registers is
-# halved until each group has at most 16 sinks within 22 um on either side
-# and 36 um of width and height together, and each group gets a buffer of
-# its own in the middle of the group, driven from the net.
-set leaf_nets 0
-set leaf_buffers 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]]} continue
-  set sinks [tree_sinks $net]
-  set registers 0
-  foreach sink $sinks {
-    set master [[[lindex $sink 0] getInst] getMaster]
-    if {[is_flop $master] || [is_clock_gate $master]} {
-      incr registers
+  set gated [[$inst findITerm GCLK] getNet]
+  set leaves [dict create]
+  foreach iterm [$gated getITerms] {
+    if {[$iterm isInputSignal]} {
+      dict lappend leaves [clock_leaf [$iterm getInst]] [list $iterm {*}[clock_pin_location [$iterm getInst]]]
     }
   }
-  if {$registers == 0} continue
-  set groups [sink_groups $sinks 16 22.0 36.0]
-  if {[llength $groups] < 2} continue
-  foreach group $groups {
-    tree_buffer $net {*}[centre $group] $group
-    incr leaf_buffers
-  }
-  incr leaf_nets
-}
-puts "$leaf_nets register nets split with $leaf_buffers leaf buffers"
-
-# Ungated nets of the clk tree that reach registers
-proc register_leaves {} {
-  set block [ord::get_db_block]
-  set pending [list [[$block findBTerm clk] getNet]]
-  set leaves {}
-  while {[llength $pending]} {
-    set net [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    set has_flop 0
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set inst [$iterm getInst]
-      set master [$inst getMaster]
-      if {[is_flop $master]} {
-        set has_flop 1
-      } elseif {[string match BUF* [$master getName]] || [string match INV* [$master getName]]} {
-        # Dummy loads of the tree drive nothing
-        set output [[$inst findITerm Y] getNet]
-        if {$output ne "NULL"} {
-          lappend pending $output
-        }
+  set first 1
+  foreach leaf [lsort -integer [dict keys $leaves]] {
+    set registers [dict get $leaves $leaf]
+    if {$first} {
+      set gate $inst
+      set first 0
+    } else {
+      set gate [odb::dbInst_create $block [$inst getMaster] [$inst getName]_leaf$leaf]
+      foreach pin {ENA SE} {
+        [$gate findITerm $pin] connect [[$inst findITerm $pin] getNet]
       }
+      set output [odb::dbNet_create $block [$gated getName]_leaf$leaf]
+      $output setSigType CLOCK
+      [$gate findITerm GCLK] connect $output
+      foreach register $registers {
+        [lindex $register 0] disconnect
+        [lindex $register 0] connect $output
+      }
+      incr clones
     }
-    if {$has_flop} {
-      lappend leaves $net
-    }
+    $gate swapMaster [gate_master [llength $registers]]
+    lassign [centre $registers] x y
+    $gate setLocation {*}[free_spot [expr {$x - [[$gate getMaster] getWidth] / 2}] $y]
+    $gate setPlacementStatus PLACED
+    lappend gate_nodes [node $gate CLK]
   }
-  return $leaves
 }
+puts "[llength $gate_nodes] clock gates at the leaves, $clones of them clones"
+set clock_entries [dict create clk [dict create 1 $gate_nodes] pclk [dict create]]
 
-
-# Macro clocks on the nearest register leaf
-# Each macro clock pin gets a buffer of its own beside it. The two pins of
-# a bank load 25 fF each, 31 um apart on the macro's edge. One buffer for
-# both, as in E17, left 62 to 67 ps at SS. Hung on a leaf directly they
-# slowed its clock edges to 168 ps at TT.
-set leaves {}
-foreach net [register_leaves] {
-  set driver [driver_of $net]
-  if {$driver eq ""} continue
-  lassign [$driver getLocation] x y
-  lappend leaves [list $net $x $y]
-}
-set buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+# Register file clocks
+# Each register file clock pin gets a buffer of its own beside it. The two
+# pins of a bank load 25 fF each, 31 um apart on the macro's edge; one
+# buffer for both left 62 to 67 ps at SS (E17). The buffers join the tree
+# at level 4, three cells above the registers, so a register file clocks
+# about 40 ps at FF before the registers that write it, which covers most of
+# its 50 ps input hold time.
+set macro_level 4
 foreach iterm $macro_clocks {
   set macro [$iterm getInst]
   set box [$iterm getBBox]
-  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
   set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
   set macro_box [$macro getBBox]
-  if {$pin_x < ([$macro_box xMin] + [$macro_box xMax]) / 2} {
-    set buffer_x [expr {[$macro_box xMin] - [$buffer_master getWidth] - $dbu}]
+  if {[$box xMin] < ([$macro_box xMin] + [$macro_box xMax]) / 2} {
+    set x [expr {[$macro_box xMin] - [$buffer_master getWidth] - $dbu}]
   } else {
-    set buffer_x [expr {[$macro_box xMax] + $dbu}]
+    set x [expr {[$macro_box xMax] + $dbu}]
   }
-
-  set best {}
-  foreach leaf $leaves {
-    lassign $leaf net x y
-    set distance [expr {abs($x - $buffer_x) + abs($y - $pin_y)}]
-    if {$best eq "" || $distance < [lindex $best 0]} {
-      set best [list $distance $net]
-    }
+  set buffer [tree_buffer macro $x $pin_y [list $iterm]]
+  $buffer setLocation $x $pin_y
+  dict update clock_entries clk entries {
+    dict lappend entries $macro_level [node $buffer A]
   }
-
-  set base [string map {. _} [$macro getName]]_[[$iterm getMTerm] getName]
-  set buffer [odb::dbInst_create $block $buffer_master ${base}_clock_buffer]
-  $buffer setLocation $buffer_x $pin_y
-  $buffer setPlacementStatus PLACED
-  set clock_net [odb::dbNet_create $block ${base}_clock]
-  $clock_net setSigType CLOCK
-  [$buffer findITerm A] connect [lindex $best 1]
-  [$buffer findITerm Y] connect $clock_net
-  $iterm connect $clock_net
-  puts [format "%s/%s clocked from %s, %.1f um from its driver" [$macro getName] [[$iterm getMTerm] getName] \
-    [[lindex $best 1] getName] [expr {[lindex $best 0] / double($dbu)}]]
 }
 
-# Clock port buffers
-# The ports are driven by BUFx2 cells in the constraints, which gave 104 ps
-# at the root buffer 45 um from the clk pin (E17). A buffer at each clock
-# pin takes the port's load instead.
+# Register trees from the clock pins
+# Each tree is built towards the middle of its registers. A buffer at the
+# clock pin takes the port's load, because the constraints drive the ports
+# with BUFx2 cells, which gave 104 ps at a root buffer 45 um away (E17).
+# The trunk from it to the tree's top node has a buffer every 20 um.
 foreach port {clk pclk} {
-  set bterm [$block findBTerm $port]
-  set net [$bterm getNet]
-  set box [$bterm getBBox]
-  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [[$block getCoreArea] xMin]), [[$block getCoreArea] xMax] - [$buffer_master getWidth])}]
-  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [[$block getCoreArea] yMin]), [[$block getCoreArea] yMax] - [$buffer_master getHeight])}]
-  set output [tree_buffer $net $x $y [tree_sinks $net]]
-  puts "$port: port buffer [[driver_of $output] getName]"
+  set net [[$block findBTerm $port] getNet]
+  if {$port eq "clk"} {
+    set x [expr {([$core xMin] + [$core xMax]) / 2}]
+    set y [expr {([$core yMin] + [$core yMax]) / 2}]
+  } else {
+    lassign [register_centre $net] x y
+  }
+  set entries [dict get $clock_entries $port]
+  dict lappend entries 1 {*}[leaf_nodes $net]
+  lassign [build_levels $entries [list $x $y] branch] level top
+  lassign $top top_iterm top_x top_y
+
+  set box [[$block findBTerm $port] getBBox]
+  set port_buffer [tree_buffer port [expr {([$box xMin] + [$box xMax]) / 2}] [$core yMax] [list]]
+  [$port_buffer findITerm A] connect $net
+  lassign [node $port_buffer A] port_pin port_x port_y
+  set distance [expr {abs($top_x - $port_x) + abs($top_y - $port_y)}]
+  set steps [expr {max(1, int(ceil($distance / double($reach))))}]
+  set driver $port_buffer
+  for {set step 1} {$step < $steps} {incr step} {
+    set fraction [expr {$step / double($steps)}]
+    set repeater [tree_buffer trunk [expr {$port_x + $fraction * ($top_x - $port_x)}] \
+      [expr {$port_y + $fraction * ($top_y - $port_y)}] [list]]
+    [$repeater findITerm A] connect [[$driver findITerm Y] getNet]
+    set driver $repeater
+  }
+  $top_iterm disconnect
+  $top_iterm connect [[$driver findITerm Y] getNet]
+  puts "$port: [expr {$level + $steps}] tree cells from the pin to the registers"
+}
+dict for {role count} $tree_cells {
+  puts "tree cells: $count $role"
 }
 
-# Tree nets bounded in reach
-# ASAP7's clock wires take about 40 ohm per um once routed, and the router
-# takes a net that spans the macro row's channels over twice its length:
-# the drain's capture_clk nets of the builder's last level, 52 x 21 um for
-# nine leaf buffers, routed 190 um and reached 204 ps at SS (E17). No sink
-# of a tree net may lie more than 20 um from its driver. A net whose sinks
-# spread wider is split into groups of at most 12 sinks and 16 um on a
-# side, each under a buffer in its middle, and judged again. Where every
-# sink stands alone, each far one gets a repeater for every 20 um on the way.
-proc reach {net sinks} {
-  set driver [driver_of $net]
-  if {$driver eq ""} {
-    return 0.0
-  }
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  lassign [$driver getLocation] driver_x driver_y
-  set far 0
-  foreach sink $sinks {
-    set far [expr {max($far, abs([lindex $sink 1] - $driver_x) + abs([lindex $sink 2] - $driver_y))}]
-  }
-  return [expr {$far / double($dbu)}]
-}
-
-set pending {}
-foreach net [$block getNets] {
-  if {[$net getSigType] eq "CLOCK" && ![llength [$net getBTerms]]} {
-    lappend pending $net
+# Every register and register file clock pin is now on a tree cell
+foreach port {clk pclk} {
+  set net [[$block findBTerm $port] getNet]
+  if {[llength [$net getITerms]] != 1} {
+    error "$port still drives [llength [$net getITerms]] pins beside its port buffer"
   }
 }
-set reach_limit 20.0
-set split_nets 0
-set repeaters 0
-while {[llength $pending]} {
-  set net [lindex $pending 0]
-  set pending [lrange $pending 1 end]
-  set sinks [tree_sinks $net]
-  if {![llength $sinks] || [reach $net $sinks] <= $reach_limit} continue
-
-  # Groups of sinks under buffers of their own
-  set groups [sink_groups $sinks 12 16.0 32.0]
-  if {[llength $groups] < [llength $sinks]} {
-    foreach group $groups {
-      if {[llength $group] > 1 || [llength $groups] == 1} {
-        lappend pending [tree_buffer $net {*}[centre $group] $group]
-      }
-    }
-    lappend pending $net
-    incr split_nets
-    continue
-  }
-
-  # Repeaters towards each far sink
-  lassign [[driver_of $net] getLocation] driver_x driver_y
-  foreach sink $sinks {
-    lassign $sink iterm x y
-    set distance [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu)}]
-    set steps [expr {int(ceil($distance / $reach_limit))}]
-    set load [list $sink]
-    for {set step [expr {$steps - 1}]} {$step >= 1} {incr step -1} {
-      set fraction [expr {$step / double($steps)}]
-      set repeater_x [expr {$driver_x + $fraction * ($x - $driver_x)}]
-      set repeater_y [expr {$driver_y + $fraction * ($y - $driver_y)}]
-      set buffer [driver_of [tree_buffer $net $repeater_x $repeater_y $load]]
-      set load [list [list [$buffer findITerm A] $repeater_x $repeater_y]]
-      incr repeaters
-    }
-  }
-}
-puts "$split_nets tree nets split, $tree_buffer_count tree buffers in all, $repeaters repeaters"
-
-# Levels balanced
-# The buffers added above deepen some branches and not others, by up to
-# nine levels, which spread the registers' clock arrival over 127 ps from
-# 5% to 95% (estimated before routing; E17's tree stage: 59 ps). Below each
-# net, every branch is padded with buffers at its head to the depth of the
-# deepest, so that each register sees the same number of added buffers, as
-# the builder's own balancing assumed. That leaves 84 ps. Macro clock
-# buffers stay out of the count.
-proc added_depth {net} {
-  global added_below
-  set name [$net getName]
-  if {[dict exists $added_below $name]} {
-    return [dict get $added_below $name]
-  }
-  set depth 0
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set depth [expr {max($depth, [branch_depth $iterm])}]
-  }
-  dict set added_below $name $depth
-  return $depth
-}
-
-proc branch_depth {iterm} {
-  set inst [$iterm getInst]
-  set master [$inst getMaster]
-  if {[string match clkload* [$inst getName]] || [$master isBlock] || [is_flop $master]} {
-    return 0
-  }
-  set own [string match clktree_* [$inst getName]]
-  foreach output [$inst getITerms] {
-    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-      return [expr {$own + [added_depth [$output getNet]]}]
-    }
-  }
-  return $own
-}
-
-set added_below [dict create]
-set pads 0
-set pending [list [[$block findBTerm clk] getNet] [[$block findBTerm pclk] getNet]]
-while {[llength $pending]} {
-  set net [lindex $pending 0]
-  set pending [lrange $pending 1 end]
-  set depth [added_depth $net]
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set inst [$iterm getInst]
-    set master [$inst getMaster]
-    if {[string match clkload* [$inst getName]] || [$master isBlock]} continue
-    set branch [branch_depth $iterm]
-    if {![is_flop $master]} {
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend pending [$output getNet]
-        }
-      }
-    }
-    lassign [$iterm getAvgXY] found x y
-    set load [list [list $iterm $x $y]]
-    for {} {$branch < $depth} {incr branch} {
-      set pad [driver_of [tree_buffer $net $x $y $load]]
-      $pad rename clkpad_[string range [$pad getName] 8 end]
-      set load [list [list [$pad findITerm A] $x $y]]
-      incr pads
-    }
-  }
-}
-puts "$pads buffers balance the added levels"
 connect_supplies
 
 # Legalize the tree
+# The platform's clock wire estimate is M2-like. The tree is routed on M4
+# to M7, and M5 has less than half M2's resistance.
+set_wire_rc -clock -layer M5
+set_routing_layers -signal M2-M7 -clock M4-M7
 estimate_parasitics -placement
 detailed_placement
 

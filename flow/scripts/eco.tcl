@@ -123,14 +123,14 @@ global_route -start_incremental -allow_congestion -congestion_iterations 3
 repair_design
 
 # Port register clocks
-# The tree builder balances the gated subtrees coarsely. On R5 the west
-# input registers behind u_tile_write's gate were clocked 334 to 351 ps
-# after the edge at SS, the east output registers 385 to 393 ps and the
-# ungated port registers up to 426 ps, so 493 of the 1,881 port registers
-# stood more than 5% of the period from the mean. A gate whose port
-# registers arrive more than 10 ps before the median of all port registers
-# gets a buffer ahead of its clock pin, up to four in turn.
-# The second round leaves the gates as the first round set them.
+# Every port register must stay within 5% of the period (47.15 ps) of the
+# mean arrival. The tree gives every register the same number of cells, so
+# it meets this by itself, and only what is left is corrected here: a gate
+# whose earliest port register arrives more than 40 ps before the mean of
+# all port registers gets a buffer ahead of its clock pin, up to four in
+# turn. On R5, whose builder balanced the gated subtrees coarsely, 493 of
+# the 1,881 port registers stood outside the 5%. The second round leaves
+# the gates as the first round set them.
 proc clock_gate_of {pin} {
   set block [ord::get_db_block]
   set net [[sta::sta_to_db_pin $pin] getNet]
@@ -182,8 +182,8 @@ if {$eco_clock_step} {
 
   set clock_delays 0
   for {set round 0} {$round < 4} {incr round} {
-    set arrivals [lsort -real [lmap entry $port_clock_pins {get_property [lindex $entry 0] arrival_max_rise}]]
-    set median [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+    set arrivals [lmap entry $port_clock_pins {get_property [lindex $entry 0] arrival_max_rise}]
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
     set groups [dict create]
     foreach entry $port_clock_pins {
       lassign $entry pin gate
@@ -193,10 +193,10 @@ if {$eco_clock_step} {
     }
     set early {}
     dict for {gate values} $groups {
-      set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-      if {$mean < $median - 10.0} {
+      set earliest [tcl::mathfunc::min {*}$values]
+      if {$earliest < $mean - 40.0} {
         lappend early $gate
-        puts [format "ECO: %s port registers at %.1f ps, median %.1f ps" $gate $mean $median]
+        puts [format "ECO: %s port registers from %.1f ps, mean %.1f ps" $gate $earliest $mean]
       }
     }
     if {![llength $early]} break

@@ -1,5 +1,6 @@
 # Scan chains stitched by location
 source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] clock_leaves.tcl]
 read_stage place
 
 set db [ord::get_db]
@@ -72,31 +73,92 @@ dict for {first second} $second_stage {
   lappend paired [$second getName]
 }
 
-# Serpentine order
-# The core is cut into horizontal bands of eight rows. Bands are walked
-# from north to south, west to east in the first, east to west in the next.
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set band [expr {8 * $row_height}]
-set core [$block getCoreArea]
-proc serpentine {flops} {
-  global band core second_stage paired
-  set keyed {}
-  foreach inst $flops {
-    if {[$inst getName] in $paired} continue
-    lassign [centre $inst] x y
-    set band_index [expr {([$core yMax] - $y) / $band}]
-    set along [expr {$band_index % 2 ? -$x : $x}]
-    set unit [list $inst]
-    if {[dict exists $second_stage [$inst getName]]} {
-      lappend unit [dict get $second_stage [$inst getName]]
+# Clock leaves
+# Each net that clocks registers is cut into leaves of at most 16 registers
+# within 22 um on either side and 36 um of width and height together, which
+# the tree stage gives a driver each. A synchronizer pair weighs two and
+# stays in its first stage's leaf.
+set leaves [dict create]
+set leaf_count 0
+foreach net [register_clock_nets] {
+  set root [clock_root $net]
+  set items {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$iterm getMTerm] getName] ne "CLK" || ![is_flop [$inst getMaster]] || [$inst getName] in $paired} continue
+    set weight [expr {[dict exists $second_stage [$inst getName]] ? 2 : 1}]
+    lappend items [list $inst {*}[clock_pin_location $inst] $weight]
+  }
+  foreach group [bounded_groups $items 16 22.0 36.0] {
+    set units {}
+    foreach item $group {
+      set inst [lindex $item 0]
+      set unit [list $inst]
+      if {[dict exists $second_stage [$inst getName]]} {
+        set second [dict get $second_stage [$inst getName]]
+        if {[[$second findITerm CLK] getNet] ne $net} {
+          error "synchronizer stages [$inst getName] and [$second getName] are on different clock nets"
+        }
+        lappend unit $second
+      }
+      foreach member $unit {
+        odb::dbIntProperty_create $member clock_leaf $leaf_count
+      }
+      lappend units $unit
     }
-    lappend keyed [list $band_index $along $unit]
+    dict set leaves $leaf_count [list $root $units]
+    incr leaf_count
   }
-  set units {}
+}
+puts "$leaf_count clock leaves"
+
+# Serpentine order
+# Leaves are walked in bands 16 um high from north to south, west to east in
+# the first band and east to west in the next, and each leaf's registers in
+# bands of eight rows the same way, so a chain leaves a leaf only once it
+# has passed through all of it.
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set core [$block getCoreArea]
+proc serpentine_key {x y band_height} {
+  global core
+  set band_index [expr {([$core yMax] - $y) / $band_height}]
+  return [list $band_index [expr {$band_index % 2 ? -$x : $x}]]
+}
+
+proc serpentine {root} {
+  global leaves row_height dbu
+  set keyed {}
+  dict for {leaf entry} $leaves {
+    lassign $entry leaf_root units
+    if {$leaf_root ne $root} continue
+    set xs {}
+    set ys {}
+    foreach unit $units {
+      lassign [centre [lindex $unit 0]] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set xs [lsort -integer $xs]
+    set ys [lsort -integer $ys]
+    set x [expr {([lindex $xs 0] + [lindex $xs end]) / 2}]
+    set y [expr {([lindex $ys 0] + [lindex $ys end]) / 2}]
+    lappend keyed [list {*}[serpentine_key $x $y [expr {16 * $dbu}]] $units]
+  }
+
+  set ordered {}
   foreach entry [lsort -command compare_position $keyed] {
-    lappend units [lindex $entry 2]
+    set direction [expr {[lindex $entry 0] % 2 ? -1 : 1}]
+    set members {}
+    foreach unit [lindex $entry 2] {
+      lassign [centre [lindex $unit 0]] x y
+      lassign [serpentine_key [expr {$direction * $x}] $y [expr {8 * $row_height}]] band along
+      lappend members [list $band $along $unit]
+    }
+    foreach member [lsort -command compare_position $members] {
+      lappend ordered [lindex $member 2]
+    }
   }
-  return $units
+  return $ordered
 }
 proc compare_position {a b} {
   if {[lindex $a 0] != [lindex $b 0]} {
@@ -133,8 +195,8 @@ proc cut_chains {units count} {
   return $chains
 }
 
-set chains [cut_chains [serpentine [dict get $flops clk]] 16]
-lappend chains {*}[cut_chains [serpentine [dict get $flops pclk]] 1]
+set chains [cut_chains [serpentine clk] 16]
+lappend chains {*}[cut_chains [serpentine pclk] 1]
 
 # Port buffers
 proc port_buffer {name x y} {

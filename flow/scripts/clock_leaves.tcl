@@ -1,0 +1,73 @@
+# Clock leaves, shared by the scan stitch and the tree stage
+
+# The scan stitch forms the leaves and marks every register with its leaf
+# number in the property clock_leaf. The tree stage gives each leaf a driver
+# of its own, so a chain that steps between registers of one leaf sees no
+# skew.
+
+# Items are {object x y weight}. The set is halved across its longer side
+# until every group weighs at most max_weight and spans at most max_side um
+# on either side and max_sum um of width and height together.
+proc bounded_groups {items max_weight max_side max_sum} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set weight 0
+  foreach item $items {
+    incr weight [lindex $item 3]
+  }
+  set xs [lsort -integer [lmap item $items {lindex $item 1}]]
+  set ys [lsort -integer [lmap item $items {lindex $item 2}]]
+  set width [expr {([lindex $xs end] - [lindex $xs 0]) / double($dbu)}]
+  set height [expr {([lindex $ys end] - [lindex $ys 0]) / double($dbu)}]
+  if {[llength $items] < 2 || ($weight <= $max_weight && max($width, $height) <= $max_side && $width + $height <= $max_sum)} {
+    return [list $items]
+  }
+
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set items [lsort -integer -index $axis $items]
+  set half {}
+  set rest $items
+  set taken 0
+  while {[llength $rest] > 1 && 2 * ($taken + [lindex $rest 0 3]) <= $weight} {
+    incr taken [lindex $rest 0 3]
+    lappend half [lindex $rest 0]
+    set rest [lrange $rest 1 end]
+  }
+  if {![llength $half]} {
+    set half [lrange $rest 0 0]
+    set rest [lrange $rest 1 end]
+  }
+  return [concat [bounded_groups $half $max_weight $max_side $max_sum] \
+    [bounded_groups $rest $max_weight $max_side $max_sum]]
+}
+
+proc clock_pin_location {inst} {
+  set iterm [$inst findITerm CLK]
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    lassign [$inst getLocation] x y
+  }
+  return [list $x $y]
+}
+
+# Nets that clock registers directly: the clock ports and the clock gates'
+# outputs
+proc register_clock_nets {} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK" && [is_flop [[$iterm getInst] getMaster]]} {
+        lappend nets $net
+        break
+      }
+    }
+  }
+  return $nets
+}
+
+proc clock_leaf {inst} {
+  set property [odb::dbIntProperty_find $inst clock_leaf]
+  if {$property eq "NULL"} {
+    error "[$inst getName] has no clock leaf"
+  }
+  return [$property getValue]
+}
