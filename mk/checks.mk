@@ -92,3 +92,17 @@ clock-census:
 	@CENSUS_DB=$(abspath $(CENSUS_DB)) CENSUS_STAGES='$(census_stages)' $(OPENROAD) -no_init -exit scripts/clock_census.tcl \
 		> $(FLOW_DIR)/logs/clock_census.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/clock_census.log; exit 1; }
 	@sed -n '/^clock tree cells/,$$p' $(FLOW_DIR)/logs/clock_census.log | tee $(FLOW_DIR)/reports/clock_census.txt
+
+# Picture of the clock trees over the floorplan
+TREE_DB ?= $(FLOW_DIR)/final.odb
+TREE_PICTURE ?= $(FLOW_DIR)/reports/clock_tree.png
+
+.PHONY: tree-picture
+tree-picture:
+	@mkdir -p $(FLOW_DIR)/reports $(FLOW_DIR)/logs
+	@TREE_DB=$(abspath $(TREE_DB)) TREE_EDGES=$(abspath $(FLOW_DIR))/reports/clock_tree_edges.txt \
+		$(OPENROAD) -no_init -exit scripts/tree_edges.tcl > $(FLOW_DIR)/logs/tree_edges.log 2>&1 \
+		|| { tail -20 $(FLOW_DIR)/logs/tree_edges.log; exit 1; }
+	@klayout -zz -r scripts/tree_picture.py -rd edges=$(abspath $(FLOW_DIR))/reports/clock_tree_edges.txt \
+		-rd png=$(abspath $(TREE_PICTURE))
+	@echo "tree-picture: $(TREE_PICTURE)"

@@ -1,7 +1,8 @@
 # Clock tree edges of a database, for the tree picture
-# Each line is: clock depth kind x1 y1 x2 y2, in um, one per driver and
-# load pin, with depth counted in tree cells from the clock pin and kind
-# tree for a load that is a tree cell or gate, register otherwise.
+# After the die, core and macro boxes, each line is: clock depth kind x1 y1
+# x2 y2, in um, one per driver and load pin, with depth counted in tree
+# cells from the clock pin and kind tree for a load that is a tree cell or
+# gate, register otherwise.
 read_db $::env(TREE_DB)
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
@@ -10,6 +11,19 @@ set out [open $::env(TREE_EDGES) w]
 proc middle {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc box_line {kind box} {
+  global dbu
+  return [format "%s %.2f %.2f %.2f %.2f" $kind [expr {[$box xMin] / $dbu}] [expr {[$box yMin] / $dbu}] \
+    [expr {[$box xMax] / $dbu}] [expr {[$box yMax] / $dbu}]]
+}
+puts $out [box_line die [$block getDieArea]]
+puts $out [box_line core [$block getCoreArea]]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    puts $out [box_line macro [$inst getBBox]]
+  }
 }
 
 set edges 0

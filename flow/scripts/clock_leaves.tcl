@@ -71,3 +71,50 @@ proc clock_leaf {inst} {
   }
   return [$property getValue]
 }
+
+# Macro row channels
+# The register files stand in one row on the south edge, and the grid's M5
+# and M6 straps over them leave a clock net no way across the row: on the
+# first tree of release 1.1, a net from one channel to the next was routed
+# 110 um round the north end of the row. A point below the row's top is
+# keyed by the gap between register files that it stands in, and every other
+# point by "band", so that no leaf or tree net joins two channels.
+proc clock_region {x y} {
+  global clock_row
+  if {![info exists clock_row]} {
+    set top 0
+    set right_edges {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        set top [expr {max($top, [$box yMax])}]
+        lappend right_edges [$box xMax]
+      }
+    }
+    set clock_row [list $top [lsort -integer $right_edges]]
+  }
+  lassign $clock_row top right_edges
+  if {$y >= $top} {
+    return band
+  }
+  set gap 0
+  foreach edge $right_edges {
+    if {$x >= $edge} {
+      incr gap
+    }
+  }
+  return channel$gap
+}
+
+# Items as for bounded_groups, grouped within their regions
+proc regional_groups {items max_weight max_side max_sum} {
+  set regions [dict create]
+  foreach item $items {
+    dict lappend regions [clock_region [lindex $item 1] [lindex $item 2]] $item
+  }
+  set groups {}
+  foreach region [lsort [dict keys $regions]] {
+    lappend groups {*}[bounded_groups [dict get $regions $region] $max_weight $max_side $max_sum]
+  }
+  return $groups
+}

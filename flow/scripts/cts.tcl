@@ -98,7 +98,8 @@ proc centre {nodes} {
 # and within 40 um of width and height together, so that no input lies more
 # than 20 um from its driver. A node that finds no partner gets its driver
 # 20 um towards the attractor, the middle of the whole tree, so that lone
-# nodes close in. Near the top the nodes are too sparse for that: once a
+# nodes close in. Nodes in a channel of the macro row are grouped only with
+# nodes of the same channel, and a lone one steps 20 um north, out of it. Near the top the nodes are too sparse for that: once a
 # pass would group fewer than two in five, the nodes are paired by count
 # alone, each pair driven from its midpoint, so both wires of a pair are
 # equally long. Every branch of such a pass gets the same number of
@@ -120,10 +121,10 @@ proc build_levels {entries attractor role} {
     set repeats 0
     if {[llength $current]} {
       set items [lmap node $current {list {*}$node 1}]
-      set groups [bounded_groups $items 8 30.0 40.0]
+      set groups [regional_groups $items 8 30.0 40.0]
       set sparse [expr {[llength $current] > 1 && [llength $groups] > 0.6 * [llength $current]}]
       if {$sparse} {
-        set groups [bounded_groups $items 2 1e6 1e6]
+        set groups [regional_groups $items 2 1e6 1e6]
         set longest 0
         foreach group $groups {
           lassign [centre $group] x y
@@ -135,7 +136,9 @@ proc build_levels {entries attractor role} {
       }
       foreach group $groups {
         lassign [centre $group] x y
-        if {[llength $group] == 1} {
+        if {[llength $group] == 1 && [clock_region $x $y] ne "band"} {
+          set y [expr {$y + $reach}]
+        } elseif {[llength $group] == 1} {
           set distance [expr {abs($attractor_x - $x) + abs($attractor_y - $y)}]
           set step [expr {$distance > $reach ? $reach / double($distance) : 1.0}]
           set x [expr {$x + $step * ($attractor_x - $x)}]

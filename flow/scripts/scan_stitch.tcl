@@ -76,8 +76,8 @@ dict for {first second} $second_stage {
 # Clock leaves
 # Each net that clocks registers is cut into leaves of at most 16 registers
 # within 22 um on either side and 36 um of width and height together, which
-# the tree stage gives a driver each. A synchronizer pair weighs two and
-# stays in its first stage's leaf.
+# the tree stage gives a driver each, and never across a register file. A
+# synchronizer pair weighs two and stays in its first stage's leaf.
 set leaves [dict create]
 set leaf_count 0
 foreach net [register_clock_nets] {
@@ -89,7 +89,7 @@ foreach net [register_clock_nets] {
     set weight [expr {[dict exists $second_stage [$inst getName]] ? 2 : 1}]
     lappend items [list $inst {*}[clock_pin_location $inst] $weight]
   }
-  foreach group [bounded_groups $items 16 22.0 36.0] {
+  foreach group [regional_groups $items 16 22.0 36.0] {
     set units {}
     foreach item $group {
       set inst [lindex $item 0]
