@@ -461,9 +461,10 @@ gate at the middle of the registers it drives, takes the gated subtrees
 out of the tree (1.0 had one under each of the 257 gates), and clocks every
 gate as late as a leaf buffer. An enable path then has the cycle less one
 leaf driver's delay (about 25 ps at SS) and the gate's setup, where a gate
-over a subtree of its own lost the whole subtree's delay. A copy is sized for its leaf: ``ICGx3`` for up to six registers,
-``ICGx5`` up to eleven and ``ICGx8DC`` above, which keeps it within about
-10 ps of a ``BUFx12f`` leaf driver at SS. The equivalence check compares each
+over a subtree of its own lost the whole subtree's delay. A copy is sized for its leaf: ``ICGx3`` for up to four registers,
+``ICGx5`` up to eight and ``ICGx8DC`` above, which keeps the register clock
+pins under 40 ps at SS on the placement estimate and each gate within about
+5 ps of a ``BUFx12f`` leaf driver. The equivalence check compares each
 register's gated clock, and it fails when one clone is given another gate's
 enable.
 

@@ -14,8 +14,8 @@ proc is_clock_gate {master} {
 # Tree cells
 # Release 1.0 names its own cells clktree_N (leaf buffers first, then the
 # port buffers, splits and repeaters), clkpad_N and NAME_clock_buffer, and
-# the builder's clkbuf and clkload cells. Release 1.1 names each cell by its
-# role, clkROLE_N, and a gate's clone NAME_leafN.
+# the builder's clkbuf, delaybuf and clkload cells. Release 1.1 names each
+# cell by its role, clkROLE_N, and a gate's clone NAME_leafN.
 proc tree_role {inst} {
   set name [$inst getName]
   set master [$inst getMaster]
@@ -25,7 +25,8 @@ proc tree_role {inst} {
   foreach {pattern role} {
     clkleaf_* "leaf buffer" clkbranch_* "branch buffer" clkmacro_* "register file buffer"
     clkport_* "port buffer" clktrunk_* "trunk buffer" clktree_* "split, leaf or port buffer"
-    clkpad_* "pad" *_clock_buffer "register file buffer" clkbuf* "builder buffer" clkload* "builder dummy load"
+    clkpad_* "pad" *_clock_buffer "register file buffer" clkbuf* "builder buffer" delaybuf* "builder delay buffer"
+    clkload* "builder dummy load"
   } {
     if {[string match $pattern $name]} {
       return $role

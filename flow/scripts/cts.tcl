@@ -216,10 +216,12 @@ proc register_centre {net} {
 # same gated clock, and every gate becomes a leaf driver on the common tree.
 # A gate high above a subtree of its own gave its enable path up to 130 ps
 # less time (R7: the slot line gates). Each gate is sized for its leaf:
-# ICGx3 up to six registers, ICGx5 up to eleven, ICGx8DC above, which keeps
-# the gates within about 10 ps of a BUFx12f leaf driver at SS.
+# ICGx3 up to four registers, ICGx5 up to eight, ICGx8DC above. With ICGx3
+# up to six and ICGx5 up to eleven, the register clock pins reached 51 ps
+# at SS on the placement estimate (38 ps now), and the gates' delays stay
+# within about 5 ps of a BUFx12f leaf driver's either way.
 proc gate_master {registers} {
-  set size [expr {$registers <= 6 ? "ICGx3" : ($registers <= 11 ? "ICGx5" : "ICGx8DC")}]
+  set size [expr {$registers <= 4 ? "ICGx3" : ($registers <= 8 ? "ICGx5" : "ICGx8DC")}]
   return [[ord::get_db] findMaster ${size}_ASAP7_75t_L]
 }
 
