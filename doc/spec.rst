@@ -449,7 +449,7 @@ first cut into leaves of at most 16 registers within 22 µm on either side
 and 36 µm of width and height together. Longer or larger leaves gave 80 to
 90 ps of slew at TT on routed wires (E14, R6). The scan stitch forms the
 leaves, so that it can order the chains by them, and marks each register
-with its leaf number. There are about 1,640 leaves.
+with its leaf number. There are about 1,560 leaves.
 
 Every leaf gets one driver in its middle. An ungated leaf gets a
 ``BUFx12f``. A gated leaf gets a clock gate of its own, so a gate whose
@@ -461,12 +461,12 @@ gate at the middle of the registers it drives, takes the gated subtrees
 out of the tree (1.0 had one under each of the 257 gates), and clocks every
 gate as late as a leaf buffer. An enable path then has the cycle less one
 leaf driver's delay (about 25 ps at SS) and the gate's setup, where a gate
-over a subtree of its own lost the whole subtree's delay. A copy is sized for its leaf: ``ICGx3`` for up to four registers,
-``ICGx5`` up to eight and ``ICGx8DC`` above, which keeps the register clock
-pins under 40 ps at SS on the placement estimate and each gate within about
-5 ps of a ``BUFx12f`` leaf driver. The equivalence check compares each
-register's gated clock, and it fails when one clone is given another gate's
-enable.
+over a subtree of its own lost the whole subtree's delay. A copy is sized
+for its leaf: ``ICGx3`` for up to four registers, ``ICGx5`` up to eight and
+``ICGx8DC`` above, which keeps the register clock pins under 40 ps at SS on
+the placement estimate and each gate within about 5 ps of a ``BUFx12f``
+leaf driver. The equivalence check compares each register's gated clock,
+and it fails when one clone is given another gate's enable.
 
 The leaf drivers are level 1. Each pass then groups the nodes of one level
 under ``BUFx12f`` drivers of the next, at most eight to a driver and within
