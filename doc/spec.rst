@@ -473,7 +473,14 @@ under ``BUFx12f`` drivers of the next, at most eight to a driver and within
 40 µm of width and height together, so that no input lies more than 20 µm
 from its driver. A node that finds no partner gets its driver 20 µm towards
 the middle of the core, so that the sparse corners close in on the dense
-middle a few levels up, and the pass ends with one node. The clock pin's
+middle a few levels up, and the pass ends with one node. Near the top, where
+a pass would group fewer than two nodes in five, nodes are paired and each
+pair is driven from its midpoint, with the same number of repeaters on
+every branch of that pass. Below the top of the macro row, leaves and tree
+nets never join two gaps between register files, because the grid's M5 and
+M6 straps over the row leave a clock net no way across it. On the first
+tree one such net was routed 110 µm round the north end of the row and
+its registers arrived 100 ps late. A lone node in a gap steps north. The clock pin's
 buffer drives it through a buffer every 20 µm. The port buffer is needed
 because the constraints drive the ports with ``BUFx2`` cells, which gave
 104 ps at a root buffer 45 µm away (E17). The ``pclk`` tree is built the same
