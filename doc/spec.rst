@@ -529,10 +529,12 @@ DFT
 The design is full scan. After synthesis a script swaps every flop for
 ``SDFH`` and, after placement, stitches 16 chains on ``clk`` and one on
 ``pclk``, with ``scan_in[k]`` and ``scan_out[k]`` as chain k. The chains
-follow the clock leaves. Leaves are walked in bands 16 µm high from north to
-south, west to east in the first band and east to west in the next, and
-each leaf's registers are walked in bands of eight rows the same way, so a
-chain leaves a leaf only after passing through all of it. A chain step
+follow the clock leaves. From the core's north-west corner a chain goes to
+the unvisited leaf whose middle is nearest its last register, and through
+each leaf from the register nearest where it entered to the nearest one
+left, so it leaves a leaf only after passing through all of it. This costs
+wire, because the leaves of the slot lines interleave: the chains take
+about 33 mm from QN to SI, where 1.0's bands of eight rows took 18 mm. A chain step
 between two registers of one leaf has no clock skew, and only the steps
 between leaves (about one in six) can need hold repair in ``shift``. The
 chains are balanced to within two flops: the 16 ``clk`` chains hold 568 or

@@ -112,59 +112,70 @@ foreach net [register_clock_nets] {
 }
 puts "$leaf_count clock leaves"
 
-# Serpentine order
-# Leaves are walked in bands 16 um high from north to south, west to east in
-# the first band and east to west in the next, and each leaf's registers in
-# bands of eight rows the same way, so a chain leaves a leaf only once it
-# has passed through all of it.
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+# Chain order
+# A chain goes from leaf to leaf, each time to the unvisited leaf whose
+# middle is nearest its last register, starting at the core's north-west
+# corner, and through each leaf from the register nearest where it entered
+# to the nearest one left, so it leaves a leaf only once it has passed
+# through all of it. Walked in bands of leaves and of rows, the chains took
+# 45 mm of wire from QN to SI, and 33 mm this way. The bands of 1.0, which
+# ignored the leaves, took 18 mm: the leaves of the slot lines interleave.
 set core [$block getCoreArea]
-proc serpentine_key {x y band_height} {
-  global core
-  set band_index [expr {([$core yMax] - $y) / $band_height}]
-  return [list $band_index [expr {$band_index % 2 ? -$x : $x}]]
+proc distance {x0 y0 x1 y1} {
+  return [expr {abs($x0 - $x1) + abs($y0 - $y1)}]
 }
 
-proc serpentine {root} {
-  global leaves row_height dbu
-  set keyed {}
+proc chain_order {root} {
+  global leaves core
+  set pending {}
   dict for {leaf entry} $leaves {
     lassign $entry leaf_root units
     if {$leaf_root ne $root} continue
-    set xs {}
-    set ys {}
+    set placed {}
     foreach unit $units {
-      lassign [centre [lindex $unit 0]] x y
-      lappend xs $x
-      lappend ys $y
+      lappend placed [list {*}[centre [lindex $unit 0]] $unit]
     }
-    set xs [lsort -integer $xs]
-    set ys [lsort -integer $ys]
-    set x [expr {([lindex $xs 0] + [lindex $xs end]) / 2}]
-    set y [expr {([lindex $ys 0] + [lindex $ys end]) / 2}]
-    lappend keyed [list {*}[serpentine_key $x $y [expr {16 * $dbu}]] $units]
+    set xs [lsort -integer [lmap unit $placed {lindex $unit 0}]]
+    set ys [lsort -integer [lmap unit $placed {lindex $unit 1}]]
+    lappend pending [list [expr {([lindex $xs 0] + [lindex $xs end]) / 2}] \
+      [expr {([lindex $ys 0] + [lindex $ys end]) / 2}] $placed]
   }
 
+  set x [$core xMin]
+  set y [$core yMax]
   set ordered {}
-  foreach entry [lsort -command compare_position $keyed] {
-    set direction [expr {[lindex $entry 0] % 2 ? -1 : 1}]
-    set members {}
-    foreach unit [lindex $entry 2] {
-      lassign [centre [lindex $unit 0]] x y
-      lassign [serpentine_key [expr {$direction * $x}] $y [expr {8 * $row_height}]] band along
-      lappend members [list $band $along $unit]
+  while {[llength $pending]} {
+    set best 0
+    set best_distance inf
+    set index 0
+    foreach leaf $pending {
+      set leaf_distance [distance $x $y [lindex $leaf 0] [lindex $leaf 1]]
+      if {$leaf_distance < $best_distance} {
+        set best $index
+        set best_distance $leaf_distance
+      }
+      incr index
     }
-    foreach member [lsort -command compare_position $members] {
-      lappend ordered [lindex $member 2]
+    set placed [lindex $pending $best 2]
+    set pending [lreplace $pending $best $best]
+    while {[llength $placed]} {
+      set best 0
+      set best_distance inf
+      set index 0
+      foreach unit $placed {
+        set unit_distance [distance $x $y [lindex $unit 0] [lindex $unit 1]]
+        if {$unit_distance < $best_distance} {
+          set best $index
+          set best_distance $unit_distance
+        }
+        incr index
+      }
+      lassign [lindex $placed $best] x y unit
+      lappend ordered $unit
+      set placed [lreplace $placed $best $best]
     }
   }
   return $ordered
-}
-proc compare_position {a b} {
-  if {[lindex $a 0] != [lindex $b 0]} {
-    return [expr {[lindex $a 0] - [lindex $b 0]}]
-  }
-  return [expr {[lindex $a 1] < [lindex $b 1] ? -1 : ([lindex $a 1] > [lindex $b 1] ? 1 : 0)}]
 }
 
 # Cut an ordered list of units into chains of balanced length. A unit
@@ -195,8 +206,8 @@ proc cut_chains {units count} {
   return $chains
 }
 
-set chains [cut_chains [serpentine clk] 16]
-lappend chains {*}[cut_chains [serpentine pclk] 1]
+set chains [cut_chains [chain_order clk] 16]
+lappend chains {*}[cut_chains [chain_order pclk] 1]
 
 # Port buffers
 proc port_buffer {name x y} {
