@@ -578,6 +578,54 @@ the trend.
      - 55,723
      - 9,081
      - 64.6%
+   * - B1
+     - 4fe5091
+     - 59
+     - release 1.0's flow from an empty build folder to global route, 12 threads (repeats E19's tree stage and global route)
+     - +14.6
+     - 0
+     - +5.3 FF
+     - none
+     -
+     - 55,500
+     - 9,050
+     - 64.4%
+   * - K1
+     - none
+     - 59
+     - new tree stage by hand on B1's placement (gates cloned at the leaves), tree stage and global route at 3 threads
+     - +30.0
+     - 0
+     - +5.2 FF
+     - none
+     -
+     -
+     -
+     -
+   * - E20a
+     - 900e56a
+     - 59
+     - release 1.1's flow from B1's placement stages to global route; stopped in the route for the scan order
+     - +28.4
+     - 0
+     - +5.0 FF
+     - none
+     -
+     -
+     -
+     -
+   * - E20
+     - aa68c27
+     - 59
+     - release 1.1's flow, empty build folder, 12 threads: global route done, detailed route running
+     - +30.0
+     - 0
+     - +6.6 FF
+     - none
+     -
+     - 46,393
+     - 7,785
+     - 55.4%
 
 Records: ``first_synthesis.rst`` (P4 and S59, the slot count and the
 outline), ``spare_windows.rst`` (P4 and P5, spares in every window),
@@ -594,5 +642,6 @@ tree stage with split register leaves), ``tree_r7.rst`` (R7 and E18, every
 clock net bounded, and the whole sign-off run on it), ``a1_eco.rst`` (the
 A1 ECO tried on E17) and ``closure_e19.rst`` (E18b and E19, the spares and
 the ECO rounds' port timing, A0's sign-off and A1 on E19) and
-``release_1_0.rst`` (S1, the sign-off of both steppings and release 1.0). The picture ``p06_place.png``
+``release_1_0.rst`` (S1, the sign-off of both steppings and release 1.0)
+and ``tree_e20.rst`` (B1, K1, E20a and E20, release 1.1's clock tree). The picture ``p06_place.png``
 shows P6 with the straps above M4 hidden.
