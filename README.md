@@ -18,6 +18,22 @@ The dense region in the middle of the band is the write tracker.
 
 ## Status
 
+**Main is not signed off.** It holds the work towards release 1.1, which
+rebuilds the `clk` tree and its hold repair for power and area on the same
+RTL, floorplan, outline and pins. The tree stage now builds the tree level
+by level from the leaves, clones every clock gate into the leaves it
+drives and no longer uses the builder, and the scan chains follow the
+leaves (specification, sections Clock tree and DFT). Run E20 of this flow,
+from an empty build folder, reached global route with 604 tree buffers and
+1,386 gates (1.0: 4,163 and 257), 1,131 hold cells (1.0: 7,372), 46,393
+cells and 7,785 µm², and `clk` arriving at SS 331 ps on the mean and 55 ps
+from first to last register on the global-route estimate (1.0's rebuild B1:
+629 ps and 165 ps). Its detailed route, ECO rounds, sign-off, the A1 stage
+and the views are still to run, so every release 1.1 goal in
+`signoff/cupola_ssu.goals.toml` is open (`runs/tree_e20.rst`). The figures
+below are release 1.0's. To rebuild release 1.0, check out b68f279 and run
+`make signoff`.
+
 **Release 1.0** is commit b68f279, with both steppings signed off. `make
 signoff` at c93591d, in a fresh checkout whose flow stages were all current
 from the E19 run, gave **SIGNOFF PASS** for `cupola_ssu` (A0, 28 checks
@@ -131,6 +147,7 @@ serial. Other targets:
 | `make bench` | every bench run under Verilator |
 | `make checks`, `make scan-shift`, `make a1-slack`, `make utilization` | the own checks, one at a time |
 | `make ir-map` | drop map of the macro row from the last whole sign-off run |
+| `make clock-census`, `make tree-picture` | tree cells by role and hold cells by stage and endpoint, and a picture of the clock trees, for `CENSUS_DB` or `TREE_DB` (the final database by default) |
 
 Build results go to `build/`, which is best made a link to a folder outside
 the checkout.
