@@ -519,6 +519,38 @@ Hold repair after the tree and after global routing may use the kit's HB
 delay cells, which the platform otherwise keeps out of mapping. They need
 about a third as many cells as buffers for the same repair.
 
+Release 1.1 holds the tree to goals of its own, against release 1.0's
+sign-off figures, in ``signoff/cupola_ssu.goals.toml`` for both steppings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - Figure (sign-off's name)
+     - Release 1.0
+     - Goal
+   * - clock network power at the workload (``clock_power_mw``)
+     - 17.17 mW
+     - at most 10.0 mW
+   * - total power less the clock network (``power_mw`` less ``clock_power_mw``)
+     - 89.15 mW
+     - at most 89.15 mW
+   * - sequential, combinational and register file power
+     - 8.28, 6.82, 74.05 mW
+     - no higher
+   * - mean ``clk`` arrival at the registers at SS (``clock_latency_ns``)
+     - 0.583 ns
+     - at most 0.400 ns
+   * - register clock arrivals, first to last (``clock_skew_ns``)
+     - 0.165 ns
+     - at most 0.100 ns
+   * - placed cells, taps aside (``placed_cells``)
+     - 55,723
+     - at most 51,500
+   * - cell area (``cell_area_um2``)
+     - 9,080.8 µm²
+     - at most 8,500 µm²
+
 Shift mode uses the same tree. Every clock gate, clones included, is held
 open by ``scan_en`` on its test enable, so in shift every leaf is clocked and
 the gated leaves see exactly the delays of ``func``.
