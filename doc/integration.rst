@@ -83,10 +83,15 @@ its views.
      - ``views_lef``
      - abstract with the outline, the signal pins on M4 and M6, the supply
        pins on M8 and obstructions over the outline
-   * - ``cupola_ssu_ss.lib``, ``cupola_ssu_ff.lib``
+   * - ``cupola_ssu_func_ss.lib``, ``cupola_ssu_func_ff.lib``,
+       ``cupola_ssu_shift_ss.lib``, ``cupola_ssu_shift_ff.lib``
      - ``views_liberty``
-     - timing model in mode ``func`` at SS (0.63 V, 100 °C) and FF
-       (0.77 V, 0 °C)
+     - timing model in mode ``func`` or ``shift`` at SS (0.63 V, 100 °C) or
+       FF (0.77 V, 0 °C), with the sign-off derates, the parent's max library
+   * - the same names ending in ``_early.lib``
+     - ``views_liberty``
+     - each timing model with early clock-to-output tables, the parent's min
+       library
    * - ``cupola_ssu_ss.spef``, ``cupola_ssu_ff.spef``
      - ``views_spef``
      - extracted parasitics of the routed block
@@ -116,15 +121,65 @@ the parent could use. A parent wire on M8 would also couple onto our M7
 signals, which the block's parasitics don't include. So the parent routes
 nothing over the block below M9, and M9 stays free for its supply.
 
-Each Liberty view is written in an OpenROAD session of its own, with only
-that corner's cell libraries loaded, from the routed database and its
-extracted parasitics. With both corners in one session, the fast view would
-take the slow clock-to-output delays and hide hold misses at the parent. The
-session reads a copy of the ``func`` constraints without their
-``set_driving_cell``, because the model would otherwise add the clock port's
-driver to every arc. A view's arcs therefore assume an ideal transition at
-the block's input and clock pins. The session stops if there is nothing to
-extract, or if a driver with at least one load has no parasitics.
+Each SPEF file is extracted in an OpenROAD session of its own from the
+routed database. The session stops if there is nothing to extract, or if a
+driver with at least one load has no parasitics.
+
+Each Liberty view is written in a session of its own per mode and corner,
+with only that corner's cell libraries loaded. With both corners in one
+session, the fast view would take the slow clock-to-output delays and hide
+hold misses at the parent. The session reads a copy of the mode's
+constraints without their ``set_driving_cell``, because the model would
+otherwise add the clock port's driver to every arc. A view's arcs therefore
+assume an ideal transition at the block's input and clock pins.
+
+OpenSTA's ``write_timing_model`` leaves every ``set_timing_derate`` out of
+the arcs that it writes. On a small test netlist the model came out the same
+to the byte with and without the sign-off derates, whether they were set on
+the design, on the library cells or on the instances, while ``report_checks``
+in the same session showed them. The views therefore take the derates in
+another form. ``make views`` writes early and late copies of each corner's
+cell libraries, with every ``cell_rise`` and ``cell_fall`` table scaled by
+the derate of the constraints (0.95 and 1.05, and 0.90 and 1.10 for the
+register files), and early and late copies of each SPEF file, with every
+resistance scaled by the net derate. The Liberty session reads them as its
+min and max libraries and parasitics. OpenSTA then takes the capture clock
+of a setup arc and the launch side of a hold arc early and everything else
+late, as it does with derates, and the arcs carry them. The model's copy of
+the constraints goes without its derates. One set of copies serves both
+modes, so the build stops if the two modes' derates differ.
+
+.. list-table:: Arcs of the SS view of mode ``func`` without and with the
+   derates, on run E20's routed database before the ECO rounds (ps)
+   :header-rows: 1
+
+   * - Arc
+     - Without
+     - With
+   * - ``clk`` max clock tree path, rise
+     - 347.8
+     - 365.5
+   * - ``st_valid`` clock to output, rise at 1.44 fF
+     - 425.2
+     - 446.9
+   * - ``tw_valid`` setup, rise
+     - 89.4
+     - 116.9
+   * - ``tw_valid`` hold, rise
+     - 164.4
+     - 183.9
+
+A timing model holds one clock-to-output table for each edge of an output,
+taken from the latest path at the late derates, and a parent times hold as
+well as setup against it. Read alone, the views made the output hold slack
+40 to 100 ps higher than flat at SS. Each Liberty session therefore also
+writes an early copy of the view, in which every clock-to-output table gives
+the output's earliest arrival in the session at the load that a parent sees
+under the SDC, 4 fF and the model pin's own capacitance. The copy scales each
+table's rise over the load by 0.95/1.05 and keeps every other arc. The parent reads the view as the
+block's max library and the early copy as its min library, with
+``read_liberty -max`` and ``-min`` in OpenSTA or ``set_min_library`` in
+PrimeTime.
 
 A view holds every port of the block:
 
@@ -150,6 +205,14 @@ A view holds every port of the block:
    * - ``VDD``, ``VSS``
      - none, written as plain input pins rather than ``pg_pin``
 
+In mode ``shift`` the views differ in three ways. ``scan_en`` is held at 1,
+``rst_n`` and ``presetn`` have a hold arc as well, and most data pins have
+no arc, because every scan register takes its scan input. On the database
+of the comparison below only ``scan_in[4]``, ``scan_in[16]``,
+``scan_out[3]`` and ``scan_out[16]`` showed arcs and paths, in the views and
+flat alike, although every chain is stitched from its ``scan_in`` buffer.
+Why the other scan pins show none has not been found yet.
+
 The platform's extraction rules hold a single process corner, so the SS and
 FF parasitics are the same and the two SPEF files differ only in name. The
 SDC files are the committed constraints, copied unchanged, with the written
@@ -163,34 +226,133 @@ Checking the views
 ``make views-check-a1`` those in ``A1_VIEWS_DIR``. Neither builds a view, and
 a missing view fails the check.
 
-The parent session reads the abstract and one corner's Liberty view into a
-small test top, which places the block in a 232.2 × 124.2 µm die with 13
-parent registers next to pins on every edge and both clocks. It checks that
-the LEF and the Liberty view have the same pins, that every pin has the arcs
-in the table above, and that timing finds a constrained path on both sides
-through every connected pin. The pin check reads the LEF and the GDS with
-KLayout and requires every LEF pin rectangle to be covered by a GDS pin shape
-of the same name on the same layer, with a label inside it, and no GDS pin
-shape or label outside a LEF pin. In ``make signoff`` at c93591d both checks
-passed at SS and FF on the views of both steppings, with all 1,571 LEF pins
-matched in the GDS. The record Hand-off views of E17 describes the session
-and the bad inputs on which each check was seen to fail.
+The parent session reads the abstract and one corner's Liberty views of
+mode ``func`` into a small test top, which places the block in a
+232.2 × 124.2 µm die with 13 parent registers next to pins on every edge and
+both clocks. It checks that the LEF and both Liberty views have the same
+pins, that every pin has the arcs in the table above, and that timing finds
+a constrained path on both sides through every connected pin. The pin check
+reads the LEF and the GDS with KLayout and requires every LEF pin rectangle
+to be covered by a GDS pin shape of the same name on the same layer, with a
+label inside it, and no GDS pin shape or label outside a LEF pin. In ``make
+signoff`` at c93591d both checks passed at SS and FF on the views of both
+steppings, with all 1,571 LEF pins matched in the GDS. The record Hand-off
+views of E17 describes the session and the bad inputs on which each check
+was seen to fail.
 
-Two things came up in that session that a parent team must know:
+The comparison times the routed database flat for each mode and corner,
+with the mode's constraints without ``set_driving_cell``, and then the
+views of the same mode and corner in a top that has every pin of the block
+on a port. The top takes the same constraints, with each port delay moved by
+the flat arrival of the reference register that ``at_mean_arrival`` chose,
+late on the max side and early on the min side as OpenSTA counts it, and
+without the derates, which the views carry. For each group of ports it
+reports the worst setup and hold slack through the views and flat and fails
+when a view's slack is above the flat one by more than 5 ps. A group that
+has a constrained path on one side only fails as well.
+
+.. list-table:: Port groups of the comparison
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Group
+     - Ports
+   * - ``west_in``
+     - inputs ``tw_``, ``ix_`` and ``td_``
+   * - ``west_out``
+     - outputs ``rc_`` and ``tw_ready``, ``ix_ready``, ``td_ready``
+   * - ``east_in``
+     - ``st_credit`` and the ``ak_`` inputs
+   * - ``east_out``
+     - outputs ``st_``
+   * - ``apb_in``, ``apb_out``
+     - the APB inputs and outputs
+   * - ``scan_in``, ``scan_out``
+     - the scan ports, timed in mode ``shift`` only
+
+The resets are left out. In mode ``func`` their bound is a
+``set_max_delay -ignore_clock_latency``, which no Liberty arc can hold. Their
+setup arc counts the clock insertion delay, so their setup slack through the
+view came out 282 ps above flat at SS.
+
+On a copy of run E20's routed database, taken before the ECO rounds, the
+comparison passed in both modes at SS and FF. The view's hold slack was
+within 0.4 ps of flat in every group, and its input setup slack within
+1.2 ps. Its output setup slack was 5 to 13 ps below flat, because the parent
+adds the model pin's own capacitance (2.2 fF on ``st_data[0]``) to the SDC's
+load. That errs on the safe side. With three threads ``make views-check``
+took five minutes, most of it in the four flat sessions. That database had
+no GDS, so the pin check failed on the missing file.
+
+.. list-table:: View minus flat slack in mode ``func`` (ps)
+   :header-rows: 1
+
+   * - Group
+     - Setup SS
+     - Hold SS
+     - Setup FF
+     - Hold FF
+   * - ``west_in``
+     - −0.3
+     - −0.4
+     - −1.2
+     - +0.3
+   * - ``west_out``
+     - −11.8
+     - −0.2
+     - −5.5
+     - +0.1
+   * - ``east_in``
+     - 0.0
+     - −0.2
+     - +0.1
+     - +0.1
+   * - ``east_out``
+     - −10.3
+     - −0.2
+     - −4.7
+     - 0.0
+   * - ``apb_in``
+     - −0.1
+     - −0.2
+     - 0.0
+     - 0.0
+   * - ``apb_out``
+     - −10.4
+     - 0.0
+     - −5.0
+     - +0.1
+
+With the SS view of mode ``func`` written without derates, as the views were
+before, and read alone as max and min library, the comparison failed on
+every group and the session ended with a non-zero status, while the parent
+session passed:
+
+.. code-block:: text
+
+   group      ports   setup view      flat    diff   hold view      flat    diff
+   west_in      795       93.04     58.78   +34.3       45.82     25.05   +20.8
+   west_out       6      257.43    237.68   +19.8      182.52    107.26   +75.3
+   east_in       16      190.00    165.34   +24.7       45.25     26.06   +19.2
+   east_out     632      219.66    202.16   +17.5      135.33     83.17   +52.2
+   apb_in        47     2515.76   2491.19   +24.6       39.49     31.24    +8.3
+   apb_out       34     2722.23   2714.54    +7.7      126.95     97.90   +29.0
+   COMPARE func ss FAIL
+     west_in setup: view 34.3 ps above flat
+     ...
+
+Two things a parent team must know:
 
 * Time the block with propagated clocks. Every arc of the view already holds
   the block's insertion delay. With ideal clocks OpenSTA takes the view's
   clock tree delay off the arcs again (the minimum for setup, the maximum for
   hold and clock to output), as if the block's registers were clocked at its
   pin.
-* The views carry no on-chip variation. Against the flat sign-off timing of
-  E17, with the same budgets and the sign-off derates applied to the model,
-  clock to output at setup agrees within 11 ps, but the model's hold slack is
-  higher by 16 to 36 ps on average and by up to 95 ps, and its input setup
-  slack by up to 30 ps. A parent derate scales an arc as a whole and does not
-  reach the setup and hold arcs. Until the views carry the derates, the
-  parent must keep that much margin at the block's pins, most of all for
-  hold at FF.
+* Read each view as the block's max library and its early copy as the min
+  library. The views carry the sign-off derates, so the parent keeps no
+  margin at the block's pins for the block's variation. A parent that
+  derates its own cells sets a derate of 1.0 on the block's instance, or
+  the block's arcs are derated twice.
 
 Outline and pins
 ================
@@ -475,10 +637,10 @@ recorded figures and these notes.
 Open items
 ==========
 
-* Both steppings: the views carry no on-chip variation (section Checking the
-  views), and no view of mode ``shift`` is written.
-* The parent-session comparison of the views with the flat timing is E17's
-  and was not repeated on E19.
+* Both steppings: the views of E19 were written before the views carried
+  the derates and before views of mode ``shift`` were written. They must be
+  written again, and the comparison with the flat timing (section Checking
+  the views) has been run only on a database before the ECO rounds.
 * In the parent session of E19's FF views, ``st_valid`` and
   ``st_data[511]`` miss hold at capture registers clocked 85 ps after the
   block's reference register (section Clocks). The output hold budget

@@ -37,10 +37,14 @@ views_corners = ss ff
 views_libs_ss = $(slow_libs)
 views_libs_ff = $(fast_libs)
 
-views_files = $(VIEWS_DIR)/cupola_ssu.lef \
-	$(foreach corner,$(views_corners),$(VIEWS_DIR)/cupola_ssu_$(corner).lib $(VIEWS_DIR)/cupola_ssu_$(corner).spef) \
-	$(VIEWS_DIR)/cupola_ssu.v $(VIEWS_DIR)/cupola_ssu_pg.v \
-	$(VIEWS_DIR)/cupola_ssu_func.sdc $(VIEWS_DIR)/cupola_ssu_shift.sdc \
+views_modes = func shift
+views_liberty_files = $(foreach mode,$(views_modes),$(foreach corner,$(views_corners),\
+	$(VIEWS_DIR)/cupola_ssu_$(mode)_$(corner).lib $(VIEWS_DIR)/cupola_ssu_$(mode)_$(corner)_early.lib))
+views_spef_files = $(foreach corner,$(views_corners),$(VIEWS_DIR)/cupola_ssu_$(corner).spef)
+views_sdc_files = $(foreach mode,$(views_modes),$(VIEWS_DIR)/cupola_ssu_$(mode).sdc)
+
+views_files = $(VIEWS_DIR)/cupola_ssu.lef $(views_liberty_files) $(views_spef_files) \
+	$(VIEWS_DIR)/cupola_ssu.v $(VIEWS_DIR)/cupola_ssu_pg.v $(views_sdc_files) \
 	$(VIEWS_DIR)/cupola_ssu.gds
 
 .PHONY: views views-a1 views_build views_lef views_liberty views_spef views_netlist views_sdc views_gds views_input
@@ -57,10 +61,10 @@ views-a1:
 	@$(MAKE) --no-print-directory views_build VIEWS_STEPPING=a1 VIEWS_DIR=$(A1_VIEWS_DIR)
 
 views_lef: $(VIEWS_DIR)/cupola_ssu.lef
-views_liberty: $(foreach corner,$(views_corners),$(VIEWS_DIR)/cupola_ssu_$(corner).lib)
-views_spef: $(foreach corner,$(views_corners),$(VIEWS_DIR)/cupola_ssu_$(corner).spef)
+views_liberty: $(views_liberty_files)
+views_spef: $(views_spef_files)
 views_netlist: $(VIEWS_DIR)/cupola_ssu.v $(VIEWS_DIR)/cupola_ssu_pg.v
-views_sdc: $(VIEWS_DIR)/cupola_ssu_func.sdc $(VIEWS_DIR)/cupola_ssu_shift.sdc
+views_sdc: $(views_sdc_files)
 views_gds: $(VIEWS_DIR)/cupola_ssu.gds
 
 # Routed database
@@ -92,15 +96,65 @@ $(VIEWS_DIR)/cupola_ssu.v $(VIEWS_DIR)/cupola_ssu_pg.v &: $(views_database) flow
 	$(call views_session,netlist,netlist,,$(VIEWS_DIR)/cupola_ssu.v $(VIEWS_DIR)/cupola_ssu_pg.v)
 
 # Constraints for the timing model
-$(VIEWS_DIR)/work/func_model.sdc: constraints/func.sdc flow/scripts/views_strip_sdc.tcl | views_input
-	tclsh flow/scripts/views_strip_sdc.tcl $< $@
+# The copies go without set_driving_cell, which the model would count into
+# every arc. The model's copy also goes without the derates, which reach its
+# arcs through the early and late libraries instead. The flat copy keeps
+# them, for the comparison in views-check.
+$(VIEWS_DIR)/work/%_model.sdc $(VIEWS_DIR)/work/%_derates.txt: constraints/%.sdc flow/scripts/views_strip_sdc.tcl | views_input
+	tclsh flow/scripts/views_strip_sdc.tcl $< $(VIEWS_DIR)/work/$*_model.sdc -derates $(VIEWS_DIR)/work/$*_derates.txt \
+		set_driving_cell set_timing_derate
 
-# SPEF and Liberty, one session a corner
-views_timing_env = VIEWS_CORNER=$* VIEWS_SDC=$(views_work)/work/func_model.sdc LIB_FILES='$(views_libs_$*)'
+$(VIEWS_DIR)/work/%_flat.sdc: constraints/%.sdc flow/scripts/views_strip_sdc.tcl | views_input
+	tclsh flow/scripts/views_strip_sdc.tcl $< $@ set_driving_cell
 
-$(VIEWS_DIR)/cupola_ssu_%.lib $(VIEWS_DIR)/cupola_ssu_%.spef: $(views_database) $(VIEWS_DIR)/work/func_model.sdc \
+# Derates
+# One early and one late set of libraries and parasitics serves both modes,
+# so their derates must agree.
+$(VIEWS_DIR)/work/derates.txt: $(foreach mode,$(views_modes),$(VIEWS_DIR)/work/$(mode)_derates.txt)
+	@for table in $^; do \
+	  cmp -s $< $$table || { echo "views: the derates of $$table differ from $<"; exit 1; }; \
+	done
+	cp $< $@
+
+# Early and late libraries of a corner, in folders such as work/libs_ss_early
+views_side_libs = $(addprefix $(views_work)/work/libs_$(1)_$(2)/,$(notdir $(views_libs_$(1))))
+
+$(VIEWS_DIR)/work/libs_%.stamp: $(VIEWS_DIR)/work/derates.txt flow/scripts/views_derate.py
+	$(VIEWS_PYTHON) flow/scripts/views_derate.py liberty $< $(word 2,$(subst _, ,$*)) $(VIEWS_DIR)/work/libs_$* \
+		$(views_libs_$(word 1,$(subst _, ,$*)))
+	touch $@
+
+$(VIEWS_DIR)/work/cupola_ssu_%_early.spef: $(VIEWS_DIR)/cupola_ssu_%.spef $(VIEWS_DIR)/work/derates.txt flow/scripts/views_derate.py
+	$(VIEWS_PYTHON) flow/scripts/views_derate.py spef $(VIEWS_DIR)/work/derates.txt early $< $@
+
+$(VIEWS_DIR)/work/cupola_ssu_%_late.spef: $(VIEWS_DIR)/cupola_ssu_%.spef $(VIEWS_DIR)/work/derates.txt flow/scripts/views_derate.py
+	$(VIEWS_PYTHON) flow/scripts/views_derate.py spef $(VIEWS_DIR)/work/derates.txt late $< $@
+
+# SPEF, one session a corner
+$(VIEWS_DIR)/cupola_ssu_%.spef: $(views_database) flow/scripts/views_extract.tcl | views_input
+	$(call views_session,extract,extract_$*,VIEWS_CORNER=$* LIB_FILES='$(views_libs_$*)',$@)
+
+# Liberty, one session a mode and corner
+# Each session writes the view and its early copy. The early copy also fits
+# the pattern of the view, but make takes the rule with the shorter stem.
+views_timing_env = VIEWS_MODE=$(1) VIEWS_CORNER=$(2) VIEWS_SDC=$(views_work)/work/$(1)_model.sdc \
+	VIEWS_DERATES=$(views_work)/work/derates.txt \
+	EARLY_LIB_FILES='$(call views_side_libs,$(2),early)' LATE_LIB_FILES='$(call views_side_libs,$(2),late)'
+
+define views_liberty_rule
+$(VIEWS_DIR)/cupola_ssu_$(1)_%.lib $(VIEWS_DIR)/cupola_ssu_$(1)_%_early.lib: $(views_database) $(VIEWS_DIR)/work/$(1)_model.sdc \
+		$(VIEWS_DIR)/work/derates.txt \
+		$(VIEWS_DIR)/work/libs_%_early.stamp $(VIEWS_DIR)/work/libs_%_late.stamp \
+		$(VIEWS_DIR)/work/cupola_ssu_%_early.spef $(VIEWS_DIR)/work/cupola_ssu_%_late.spef \
 		flow/scripts/views_timing.tcl | views_input
-	$(call views_session,timing,timing_$*,$(views_timing_env),$(VIEWS_DIR)/cupola_ssu_$*.lib $(VIEWS_DIR)/cupola_ssu_$*.spef)
+	$$(call views_session,timing,timing_$(1)_$$*,$$(call views_timing_env,$(1),$$*),$$@ $$(VIEWS_DIR)/cupola_ssu_$(1)_$$*_early.lib)
+endef
+$(foreach mode,$(views_modes),$(eval $(call views_liberty_rule,$(mode))))
+
+# The work files are kept, so that the next session doesn't write them again.
+.SECONDARY: $(foreach mode,$(views_modes),$(VIEWS_DIR)/work/$(mode)_model.sdc $(VIEWS_DIR)/work/$(mode)_derates.txt) \
+	$(foreach corner,$(views_corners),$(foreach side,early late,$(VIEWS_DIR)/work/libs_$(corner)_$(side).stamp \
+	$(VIEWS_DIR)/work/cupola_ssu_$(corner)_$(side).spef))
 
 # Constraints of record, one file a mode
 $(VIEWS_DIR)/cupola_ssu_%.sdc: constraints/%.sdc | views_input
@@ -134,26 +188,48 @@ $(VIEWS_DIR)/eco/%.patch: eco/%.patch | views_input
 	@mkdir -p $(@D)
 	cp $< $@
 
-# Parent session and pin check
-# Both read the views as they stand in VIEWS_DIR and build none of them. A
-# missing view fails its check.
+# Parent session, comparison with flat and pin check
+# They read the views as they stand in VIEWS_DIR and build none of them. A
+# missing view fails its check. The comparison times the routed database
+# flat again, with the flat copy of each mode's constraints, and then each
+# mode's view in a top that has every pin of the block on a port.
 PARENT_VERILOG = flow/views_parent.v
 
 .PHONY: views-check views-check-a1
 
-views-check:
+views_check_env = VIEWS_DIR=$(views_work) VIEWS_THREADS=$(VIEWS_THREADS) PLATFORM_DIR=$(platform_dir)
+views_check_openroad = $(OPENROAD) -no_init -exit -threads $(VIEWS_THREADS)
+
+views-check: $(foreach mode,$(views_modes),$(VIEWS_DIR)/work/$(mode)_flat.sdc)
 	@mkdir -p $(VIEWS_DIR)/logs
 	@status=0; \
 	for corner in $(views_corners); do \
 	  echo "== views-check $(VIEWS_STEPPING) parent $$corner"; \
-	  VIEWS_CORNER=$$corner VIEWS_DIR=$(views_work) VIEWS_THREADS=$(VIEWS_THREADS) PLATFORM_DIR=$(platform_dir) \
-	    PARENT_VERILOG=$(abspath $(PARENT_VERILOG)) $(OPENROAD) -no_init -exit -threads $(VIEWS_THREADS) \
-	    flow/scripts/views_parent.tcl > $(views_work)/logs/parent_$$corner.log 2>&1 || status=1; \
+	  VIEWS_CORNER=$$corner $(views_check_env) PARENT_VERILOG=$(abspath $(PARENT_VERILOG)) \
+	    $(views_check_openroad) flow/scripts/views_parent.tcl > $(views_work)/logs/parent_$$corner.log 2>&1 || status=1; \
 	  if grep -q '^PARENT' $(views_work)/logs/parent_$$corner.log; then \
 	    sed -n '/insertion/p; /^register/,/^Startpoint/{/^Startpoint/!p}; /^PARENT/,$$p' $(views_work)/logs/parent_$$corner.log; \
 	  else \
 	    tail -20 $(views_work)/logs/parent_$$corner.log; status=1; \
 	  fi; \
+	  if [ $$corner = ss ]; then libs='$(views_libs_ss)'; else libs='$(views_libs_ff)'; fi; \
+	  for mode in $(views_modes); do \
+	    echo "== views-check $(VIEWS_STEPPING) $$mode $$corner against flat"; \
+	    flat=$(views_work)/logs/flat_$${mode}_$$corner; \
+	    compare=$(views_work)/logs/compare_$${mode}_$$corner.log; \
+	    rm -f $$compare; \
+	    VIEWS_MODE=$$mode VIEWS_CORNER=$$corner VIEWS_DB=$(views_db) LIB_FILES="$$libs" \
+	      VIEWS_SDC=$(views_work)/work/$${mode}_flat.sdc FLAT_RESULT=$$flat.txt $(views_check_env) \
+	      $(views_check_openroad) flow/scripts/views_flat.tcl > $$flat.log 2>&1 \
+	    && VIEWS_MODE=$$mode VIEWS_CORNER=$$corner VIEWS_SDC=$(views_work)/work/$${mode}_flat.sdc \
+	      FLAT_RESULT=$$flat.txt COMPARE_WORK=$(views_work)/work $(views_check_env) \
+	      $(views_check_openroad) flow/scripts/views_compare.tcl > $$compare 2>&1 || status=1; \
+	    if grep -q '^COMPARE' $$compare 2>/dev/null; then \
+	      sed -n '/^reference/p' $$flat.log; sed -n '/^group/,$$p' $$compare; \
+	    else \
+	      tail -20 $$flat.log $$compare 2>/dev/null; status=1; \
+	    fi; \
+	  done; \
 	done; \
 	echo "== views-check $(VIEWS_STEPPING) LEF against GDS"; \
 	$(VIEWS_PYTHON) scripts/check_lef_gds_pins.py --tech $(platform_dir)/KLayout/asap7.lyt \

@@ -10,28 +10,17 @@ read_lef $platform/lef/asap7_tech_1x_201209.lef
 read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
 read_lef $views_dir/cupola_ssu.lef
 read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_RVT_${kit_corner}_nldm_220123.lib
-read_liberty $views_dir/cupola_ssu_$corner.lib
+# The view is the block's max library and its early copy the min one.
+read_liberty -max $views_dir/cupola_ssu_func_$corner.lib
+read_liberty -min $views_dir/cupola_ssu_func_${corner}_early.lib
 read_verilog $::env(PARENT_VERILOG)
 link_design cupola_ssu_parent
 
 set failures {}
 
-# Abstract against timing model
+# Abstract against timing models
 set master [[ord::get_db] findMaster cupola_ssu]
 set lef_pins [lsort [lmap mterm [$master getMTerms] {$mterm getName}]]
-set lib_pins {}
-foreach port [get_lib_pins */cupola_ssu/*] {
-  if {![$port is_bus] && ![$port is_bundle]} {
-    lappend lib_pins [get_name $port]
-  }
-}
-set lib_pins [lsort $lib_pins]
-if {$lef_pins ne $lib_pins} {
-  set lef_only [lmap name $lef_pins {expr {$name in $lib_pins ? [continue] : $name}}]
-  set lib_only [lmap name $lib_pins {expr {$name in $lef_pins ? [continue] : $name}}]
-  lappend failures "pins differ between LEF and Liberty: LEF only [lrange $lef_only 0 9], Liberty only [lrange $lib_only 0 9]"
-}
-puts "[llength $lef_pins] LEF pins, [llength $lib_pins] Liberty pins"
 
 # Arcs of every model pin
 # These pins carry no arc by design (constants, unread bits, supplies). A pin
@@ -44,36 +33,52 @@ set expected_roles {
   clk {{max clock tree path} {min clock tree path}}
   pclk {{max clock tree path} {min clock tree path}}
 }
-set roles {}
-foreach arc_set [[get_lib_cells */cupola_ssu] timing_arc_sets] {
-  dict lappend roles [[$arc_set to] name] [$arc_set role]
-}
-set missing 0
-foreach name $lib_pins {
-  set found [expr {[dict exists $roles $name] ? [lsort -unique [dict get $roles $name]] : {}}]
-  set matched 0
-  foreach {pattern pin_roles} $expected_roles {
-    if {[string match $pattern $name]} {
-      set wanted [lsort $pin_roles]
-      set matched 1
-      break
+foreach library [list cupola_ssu_func_$corner cupola_ssu_func_${corner}_early] {
+  set lib_pins {}
+  foreach port [get_lib_pins $library/cupola_ssu/*] {
+    if {![$port is_bus] && ![$port is_bundle]} {
+      lappend lib_pins [get_name $port]
     }
   }
-  if {!$matched} {
-    set direction [get_property [get_lib_pins */cupola_ssu/$name] direction]
-    set wanted [expr {$direction eq "output" ? {{Reg Clk to Q}} : {hold setup}}]
+  set lib_pins [lsort $lib_pins]
+  if {$lef_pins ne $lib_pins} {
+    set lef_only [lmap name $lef_pins {expr {$name in $lib_pins ? [continue] : $name}}]
+    set lib_only [lmap name $lib_pins {expr {$name in $lef_pins ? [continue] : $name}}]
+    lappend failures "pins differ between LEF and $library: LEF only [lrange $lef_only 0 9], Liberty only [lrange $lib_only 0 9]"
   }
-  if {$found ne $wanted} {
-    incr missing
-    if {$missing <= 10} {
-      lappend failures "$name has arcs {$found}, expected {$wanted}"
+  puts "[llength $lef_pins] LEF pins, [llength $lib_pins] pins in $library"
+
+  set roles {}
+  foreach arc_set [[get_lib_cells $library/cupola_ssu] timing_arc_sets] {
+    dict lappend roles [[$arc_set to] name] [$arc_set role]
+  }
+  set missing 0
+  foreach name $lib_pins {
+    set found [expr {[dict exists $roles $name] ? [lsort -unique [dict get $roles $name]] : {}}]
+    set matched 0
+    foreach {pattern pin_roles} $expected_roles {
+      if {[string match $pattern $name]} {
+        set wanted [lsort $pin_roles]
+        set matched 1
+        break
+      }
+    }
+    if {!$matched} {
+      set direction [get_property [get_lib_pins $library/cupola_ssu/$name] direction]
+      set wanted [expr {$direction eq "output" ? {{Reg Clk to Q}} : {hold setup}}]
+    }
+    if {$found ne $wanted} {
+      incr missing
+      if {$missing <= 10} {
+        lappend failures "$library: $name has arcs {$found}, expected {$wanted}"
+      }
     }
   }
+  if {$missing > 10} {
+    lappend failures "$library: [expr {$missing - 10}] more pins with other arcs than expected"
+  }
+  puts "arcs checked on [llength $lib_pins] pins of $library, $missing not as expected"
 }
-if {$missing > 10} {
-  lappend failures "[expr {$missing - 10}] more pins with other arcs than expected"
-}
-puts "arcs checked on [llength $lib_pins] pins, $missing not as expected"
 
 # Floorplan
 # The block sits with about 20 um of room on the west and east and 12 um on
@@ -178,7 +183,7 @@ proc insertion_delay {lib_file clock} {
 
 set_propagated_clock [all_clocks]
 foreach clock {clk pclk} {
-  lassign [insertion_delay $views_dir/cupola_ssu_$corner.lib $clock] early late
+  lassign [insertion_delay $views_dir/cupola_ssu_func_$corner.lib $clock] early late
   set latency [expr {($early + $late) / 2}]
   set_clock_latency -source $latency [get_clocks $clock]
   puts [format "%s insertion %.1f to %.1f ps, parent registers at %.1f ps" $clock $early $late $latency]
