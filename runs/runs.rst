@@ -617,15 +617,15 @@ the trend.
    * - E20
      - aa68c27
      - 59
-     - release 1.1's flow, empty build folder, 12 threads: global route done, detailed route running
-     - +30.0
+     - release 1.1's flow from an empty build folder to GDS, 12 threads (three ECO rounds); ``signoff run --only timing,power``
+     - see record (sign-off, SS)
      - 0
-     - +6.6 FF
+     - -4.3 FF (sign-off)
      - none
-     -
-     - 46,393
-     - 7,785
-     - 55.4%
+     - 0 (router)
+     - 46,550
+     - 7,806
+     - 55.5%
 
 Records: ``first_synthesis.rst`` (P4 and S59, the slot count and the
 outline), ``spare_windows.rst`` (P4 and P5, spares in every window),

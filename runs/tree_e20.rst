@@ -216,9 +216,51 @@ order), so only the clock group is compared here, and the sign-off run on
 the workload decides the goals. B1's first-to-last spread of 165.0 ps
 equals 1.0's sign-off ``clock_skew_ns``.
 
-E20's detailed route started at 02:55 and had not finished when this record
-was written. Its route, ECO rounds, sign-off, the A1 stage on it and its
-views are the next steps, and every 1.1 goal is open until then.
+E20 went on to GDS. Its stages took 1 h 53 min at 12 threads, by the
+times its databases were written: synthesis 2.5 min, floorplan to placement
+6 min, scan stitch 16 s, tree stage 7 min, global route 21 min, route 21 min,
+the three ECO rounds 6.5, 6.5 and 6 min and their routes 13, 10 and 10 min,
+GDS 3 min. The detailed route left 3 markers (E19: 1 h 56 min and 9).
+
+.. code-block:: text
+
+   route    3 markers; ss setup WNS -20.3 ps, ff hold -4.4 ps (the route session's own timing)
+   eco      before: ss setup +14.4 ps, ff hold +6.2 ps; 4 clock slew buffers, 87 cells added,
+            144 nets rerouted; its route left 6 markers, ss setup -18.9 ps
+   eco2     6 setup endpoints repaired, 5 hold cells, 18 cells added, 47 nets rerouted;
+            2 markers, ss setup +14.2 ps, ff hold -0.3 ps
+   eco3     46 hold cells, 52 cells added, 107 nets rerouted; 0 markers,
+            ss setup +14.2 ps, ff hold -4.3 ps (TNS -22.7 ps, u_tile_write.bank_write_data)
+   final    46,550 cells, 7,805.9 um2; 2,002 tree cells (604 buffers at the tree stage,
+            8 clock slew buffers of the ECO rounds, 1,386 gates); 1,182 hold cells
+            (tree stage 1,127, global route 4, eco2 5, eco3 46)
+
+The third round's route left seven ``bank_write_data`` registers short of
+hold at FF by up to 4.3 ps in the flow's own timing, and sign-off agrees
+(below). The capture clock of the worst one passes three buffers that the
+three rounds' clock slew step put one after another beside the driver of
+the same level-2 net, which carries eight ``ICGx8DC`` clock pins (52.7 fF)
+over a channel of the macro row:
+
+.. code-block:: text
+
+   clkbranch_270/Y          1   3.0 fF   15.5 ps  0.1733 ns
+   eco_clock_slew_211893/Y  1   3.1 fF   10.5 ps  0.1838 ns
+   eco2_clock_slew_211972/Y 1   3.1 fF   10.3 ps  0.1941 ns
+   eco3_clock_slew_211988/Y 8  52.7 fF   18.5 ps  0.2126 ns
+   u_tile_write.u_output_gate.u_icg_leaf536/GCLK     0.2368 ns
+
+A buffer beside the driver moves the load but shortens no wire, so each
+round found the same pins slow and added one more. The route stage's own timing gave
+-20.3 ps at SS where a fresh session on the same SPEF, as the first ECO
+round and sign-off read it, gave +14.4 ps (the T1 compare path
+``record_line[5]`` to ``t1_hit_same_tile[46]``: -20.3 and +46.2 ps). The
+ECO-route sessions agreed with the next round's fresh session (-18.9 ps
+both). The cause was not found.
+
+The spares take 230.7 µm², 2.96% of the final cell area, inside the 2 to 3%
+that the specification asks for. They were sized for 1.35 times the spares
+stage's area, from 1.0's growth, and 1.1's cells grow by about 13%.
 
 .. figure:: e20_clock_tree.png
 
@@ -227,3 +269,62 @@ views are the next steps, and every 1.1 goal is open until then.
    the floorplan at global route, each edge drawn as an L from driver to load
    (``make tree-picture``). The register files are grey. The subtrees of the
    macro row's channels enter from the north.
+
+Sign-off on E20
+===============
+
+``signoff run signoff/cupola_ssu.toml --only timing,power -j 10`` in the
+checkout of E20 (aa68c27). The own checks that read only the final database
+ran beside it.
+
+.. code-block:: text
+
+   PASS  parasitics, electrical, corners, clocks, constrained, exceptions, sdc
+   FAIL  slack   34 of 36 items passed
+         hold/func/FF  -0.004265 ns, u_tile_write.input_data[369] to bank_write_data[369]; 11 of 20,491 endpoints, -0.02275 ns in all
+         hold/shift/FF the same 11 endpoints
+   setup at SS in func +14.2 ps (1.0: +1.3 ps), at FF +302.1 ps; worst hold at SS +11.5 ps
+
+.. list-table:: Own checks on E20's final database
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - clock-path transition (``make clock-slew``)
+     - fail: 69.6 ps at SS on ``u_drain.u_capture_gate.u_icg_leaf307/CLK``, 28 of
+       13,314 tree pins over 60 ps in both modes at SS; 49.5 ps at FF
+   * - utilization
+     - 49.0% at the start, 55.5% final (1.0: 64.6%)
+   * - spares
+     - pass, 32 of 32 windows with a full set
+   * - SLVT share
+     - pass, 7.39% of 46,550 cells
+   * - A1 readiness, A1 slack
+     - pass, T2 advance 116.8 ps, STATUS read 2,567.8 ps
+
+Every pin over the limit is a clone's clock pin on a level-2 net of the
+512-bit stage gates. Their leaves hold 9 to 16 registers and take
+``ICGx8DC`` clones, whose clock pins load 5.7 fF each, and a pass groups up
+to eight nodes by count, so one ``BUFx12f`` drove about 45 fF of pins over a
+channel of the macro row. The ECO's slew step made it worse, as shown above.
+The fix is in the tree stage (a pass bounds each driver's load by
+capacitance) and in the ECO's slew step (a buffer among the loads, not at
+the driver), and it needs a run from the tree stage.
+
+Open
+====
+
+* Hold at FF and the clock-path transition above, both in
+  ``signoff/pending``.
+* The power goals, latency and skew figures come from the whole sign-off
+  run, which has not been made on a passing database.
+* 1.0's final database was not rebuilt, so its sign-off power groups (the
+  goals' bounds) are taken from release 1.0's sign-off, not measured again.
+* The A1 stage on E20, the A1 sign-off, the layer comparison and the views
+  of both steppings on E20's final database have not run.
+* In OpenROAD sessions of the project's own, mode ``shift`` shows no path
+  into the scan inputs of registers behind clock gates, on B1 and on E20
+  alike, while sign-off's shift timing counts 20,510 endpoints. The
+  views' comparison in ``shift`` therefore covers four scan pins only.
+* The route stage's own timing disagrees with a fresh session on the same
+  SPEF (above).

@@ -23,16 +23,19 @@ rebuilds the `clk` tree and its hold repair for power and area on the same
 RTL, floorplan, outline and pins. The tree stage now builds the tree level
 by level from the leaves, clones every clock gate into the leaves it
 drives and no longer uses the builder, and the scan chains follow the
-leaves (specification, sections Clock tree and DFT). Run E20 of this flow,
-from an empty build folder, reached global route with 604 tree buffers and
-1,386 gates (1.0: 4,163 and 257), 1,131 hold cells (1.0: 7,372), 46,393
-cells and 7,785 µm², and `clk` arriving at SS 331 ps on the mean and 55 ps
-from first to last register on the global-route estimate (1.0's rebuild B1:
-629 ps and 165 ps). Its detailed route, ECO rounds, sign-off, the A1 stage
-and the views are still to run, so every release 1.1 goal in
-`signoff/cupola_ssu.goals.toml` is open (`runs/tree_e20.rst`). The figures
-below are release 1.0's. To rebuild release 1.0, check out b68f279 and run
-`make signoff`.
+leaves (specification, sections Clock tree and DFT). Run E20 of this flow
+went from an empty build folder to GDS in 1 h 53 min at 12 threads, with
+46,550 cells and 7,805.9 µm² (1.0: 55,723 and 9,080.8 µm²), 1,182 hold
+cells (1.0's rebuild B1: 7,372 to global route) and 2,002 tree cells
+(B1: 4,163 buffers and 257 gates). `signoff run --only timing,power` on E20
+passed setup at +14.2 ps at SS (1.0: +1.3 ps) and the clocks check, and
+failed hold at FF by 4.3 ps on 11 endpoints. The own clock-path transition
+check fails on 28 clock gate pins at up to 69.6 ps at SS. Both misses stand
+in `signoff/pending` with their cause, and need a new run from the tree
+stage. E20's A1 stage, views and whole sign-off have not run, so release
+1.1 is not made and its goals in `signoff/cupola_ssu.goals.toml` are open
+(`runs/tree_e20.rst`). The figures below are release 1.0's. To rebuild
+release 1.0, check out b68f279 and run `make signoff`.
 
 **Release 1.0** is commit b68f279, with both steppings signed off. `make
 signoff` at c93591d, in a fresh checkout whose flow stages were all current
