@@ -94,8 +94,9 @@ proc centre {nodes} {
 # Levels
 # A node's level counts the tree cells from its input to the registers,
 # itself included, so a leaf driver is at level 1. Each pass groups the
-# nodes of one level under drivers of the next, at most eight to a driver
-# and within 40 um of width and height together, so that no input lies more
+# nodes of one level under drivers of the next, at most 16 fF of input pins
+# (eight BUFx12f or two ICGx8DC) to a driver and within 40 um of width and
+# height together, so that no input lies more
 # than 20 um from its driver. A node that finds no partner gets its driver
 # 20 um towards the attractor, the middle of the whole tree, so that lone
 # nodes close in. Nodes in a channel of the macro row are grouped only with
@@ -110,6 +111,21 @@ proc centre {nodes} {
 # Nodes that enter higher up, the register file clocks, join at their own
 # level. The pass ends with one node, whose level is returned with it.
 set reach [expr {20 * $dbu}]
+
+# Input capacitance of a node in whole fF, rounded up, as a group's weight:
+# a pass puts at most 16 fF of input pins on a driver. Counting nodes
+# instead, eight ICGx8DC clock pins of 5.7 fF each loaded one BUFx12f with
+# 53 fF over a channel of the macro row and reached 69.6 ps at SS (E20).
+proc node_load {node} {
+  global node_loads
+  set iterm [lindex $node 0]
+  set key "[[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]"
+  if {![info exists node_loads($key)]} {
+    set node_loads($key) [expr {int(ceil([get_property [lindex [get_lib_pins */$key] 0] capacitance]))}]
+  }
+  return $node_loads($key)
+}
+
 proc build_levels {entries attractor role} {
   global reach
   lassign $attractor attractor_x attractor_y
@@ -120,8 +136,8 @@ proc build_levels {entries attractor role} {
     set next {}
     set repeats 0
     if {[llength $current]} {
-      set items [lmap node $current {list {*}$node 1}]
-      set groups [regional_groups $items 8 30.0 40.0]
+      set items [lmap node $current {list {*}$node [node_load $node]}]
+      set groups [regional_groups $items 24 30.0 40.0]
       set sparse [expr {[llength $current] > 1 && [llength $groups] > 0.6 * [llength $current]}]
       if {$sparse} {
         set groups [regional_groups $items 2 1e6 1e6]
