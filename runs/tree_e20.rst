@@ -274,7 +274,7 @@ Sign-off on E20
 ===============
 
 ``signoff run signoff/cupola_ssu.toml --only timing,power -j 10`` in the
-checkout of E20 (aa68c27). The own checks that read only the final database
+checkout of E20 (aa68c27), 23 min. The own checks that read only the final database
 ran beside it.
 
 .. code-block:: text
@@ -283,7 +283,61 @@ ran beside it.
    FAIL  slack   34 of 36 items passed
          hold/func/FF  -0.004265 ns, u_tile_write.input_data[369] to bank_write_data[369]; 11 of 20,491 endpoints, -0.02275 ns in all
          hold/shift/FF the same 11 endpoints
+   PASS  power   4 of 4 items passed, 1,390 s
    setup at SS in func +14.2 ps (1.0: +1.3 ps), at FF +302.1 ps; worst hold at SS +11.5 ps
+
+.. list-table:: Release 1.1's goals on E20 (sign-off figures)
+   :header-rows: 1
+
+   * - Figure
+     - 1.0 (S1)
+     - E20
+     - Goal
+   * - ``clock_power_mw``
+     - 17.17
+     - 11.16
+     - at most 10.0, missed
+   * - ``power_mw``, and less the clock network
+     - 106.32, 89.15
+     - 99.51, 88.35
+     - at most 89.15 without the clock network, met
+   * - ``sequential_power_mw``
+     - 8.28
+     - 8.41
+     - at most 8.28, missed
+   * - ``combinational_power_mw``
+     - 6.82
+     - 5.89
+     - at most 6.82, met
+   * - ``macro_power_mw``
+     - 74.05
+     - 74.05
+     - at most 74.05, met
+   * - ``clock_latency_ns``
+     - 0.583
+     - 0.306
+     - at most 0.400, met
+   * - ``clock_skew_ns``
+     - 0.165
+     - 0.084
+     - at most 0.100, met
+   * - ``placed_cells``
+     - 55,723
+     - 46,550
+     - at most 51,500, met
+   * - ``cell_area_um2``
+     - 9,080.8
+     - 7,805.9
+     - at most 8,500, met
+   * - setup at SS, hold at FF
+     - +1.3 ps, +3.3 ps
+     - +14.2 ps, -4.3 ps
+     - at least 0, hold missed
+
+The ports' registers stood within 43.8 ps of the mean at SS (limit 47.15 ps,
+1.0: 33.9 ps) and the register clock pins' slew at TT was 34.5 ps at worst.
+The goals themselves were not judged, as the run had no ``goals`` check;
+the table reads its figures from the run's report.
 
 .. list-table:: Own checks on E20's final database
    :header-rows: 1
@@ -316,8 +370,8 @@ Open
 
 * Hold at FF and the clock-path transition above, both in
   ``signoff/pending``.
-* The power goals, latency and skew figures come from the whole sign-off
-  run, which has not been made on a passing database.
+* Clock network power 11.16 mW against 10.0 and sequential power 8.41 mW
+  against 8.28, in ``signoff/pending``; neither is split by cell yet.
 * 1.0's final database was not rebuilt, so its sign-off power groups (the
   goals' bounds) are taken from release 1.0's sign-off, not measured again.
 * The A1 stage on E20, the A1 sign-off, the layer comparison and the views
@@ -328,3 +382,7 @@ Open
   views' comparison in ``shift`` therefore covers four scan pins only.
 * The route stage's own timing disagrees with a fresh session on the same
   SPEF (above).
+
+E21, E20 with each tree pass's load bounded to 24 fF (commit after this
+record's first version), started from the tree stage at the end of this job
+and had not finished.

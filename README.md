@@ -28,11 +28,13 @@ went from an empty build folder to GDS in 1 h 53 min at 12 threads, with
 46,550 cells and 7,805.9 µm² (1.0: 55,723 and 9,080.8 µm²), 1,182 hold
 cells (1.0's rebuild B1: 7,372 to global route) and 2,002 tree cells
 (B1: 4,163 buffers and 257 gates). `signoff run --only timing,power` on E20
-passed setup at +14.2 ps at SS (1.0: +1.3 ps) and the clocks check, and
+passed setup at +14.2 ps at SS (1.0: +1.3 ps) and the clocks check, gave
+clock network power 11.16 mW (1.0: 17.17 mW, goal 10.0), sequential power
+8.41 mW (1.0 and goal: 8.28), total 99.51 mW (1.0: 106.32 mW), mean clock
+latency 0.306 ns (0.583 ns) and register skew 0.084 ns (0.165 ns), and
 failed hold at FF by 4.3 ps on 11 endpoints. The own clock-path transition
-check fails on 28 clock gate pins at up to 69.6 ps at SS. Both misses stand
-in `signoff/pending` with their cause, and need a new run from the tree
-stage. E20's A1 stage, views and whole sign-off have not run, so release
+check fails on 28 clock gate pins at up to 69.6 ps at SS. These four misses
+stand in `signoff/pending` with their figures. E20's A1 stage, views and whole sign-off have not run, so release
 1.1 is not made and its goals in `signoff/cupola_ssu.goals.toml` are open
 (`runs/tree_e20.rst`). The figures below are release 1.0's. To rebuild
 release 1.0, check out b68f279 and run `make signoff`.
