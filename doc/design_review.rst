@@ -182,7 +182,7 @@ the run records, not here.
        are still repaired.
      - minor
      - One lead per corner, measured at the tree stage, and the hold cells
-       counted by the endpoint kind they serve, so the lead can be set from
+       counted by the endpoint kind they serve, so the clock lead can be set from
        the count.
      - tree stage record, sign-off ``slack`` hold at FF
    * - CT-4
