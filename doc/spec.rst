@@ -469,9 +469,11 @@ leaf driver. The equivalence check compares each register's gated clock,
 and it fails when one clone is given another gate's enable.
 
 The leaf drivers are level 1. Each pass then groups the nodes of one level
-under ``BUFx12f`` drivers of the next, at most eight to a driver and within
-40 µm of width and height together, so that no input lies more than 20 µm
-from its driver. A node that finds no partner gets its driver 20 µm towards
+under ``BUFx12f`` drivers of the next, at most 24 fF of input pins to a
+driver (eight ``BUFx12f`` or four ``ICGx8DC``) and within 40 µm of width and
+height together, so that no input lies more than 20 µm from its driver. In
+E20, which counted eight nodes of any kind, eight ``ICGx8DC`` clock pins on
+one driver reached 69.6 ps at SS. A node that finds no partner gets its driver 20 µm towards
 the middle of the core, so that the sparse corners close in on the dense
 middle a few levels up, and the pass ends with one node. Near the top, where
 a pass would group fewer than two nodes in five, nodes are paired and each

@@ -94,8 +94,8 @@ proc centre {nodes} {
 # Levels
 # A node's level counts the tree cells from its input to the registers,
 # itself included, so a leaf driver is at level 1. Each pass groups the
-# nodes of one level under drivers of the next, at most 16 fF of input pins
-# (eight BUFx12f or two ICGx8DC) to a driver and within 40 um of width and
+# nodes of one level under drivers of the next, at most 24 fF of input pins
+# (eight BUFx12f or four ICGx8DC) to a driver and within 40 um of width and
 # height together, so that no input lies more
 # than 20 um from its driver. A node that finds no partner gets its driver
 # 20 um towards the attractor, the middle of the whole tree, so that lone
@@ -113,7 +113,7 @@ proc centre {nodes} {
 set reach [expr {20 * $dbu}]
 
 # Input capacitance of a node in whole fF, rounded up, as a group's weight:
-# a pass puts at most 16 fF of input pins on a driver. Counting nodes
+# a pass puts at most 24 fF of input pins on a driver. Counting nodes
 # instead, eight ICGx8DC clock pins of 5.7 fF each loaded one BUFx12f with
 # 53 fF over a channel of the macro row and reached 69.6 ps at SS (E20).
 proc node_load {node} {
