@@ -383,6 +383,5 @@ Open
 * The route stage's own timing disagrees with a fresh session on the same
   SPEF (above).
 
-E21, E20 with each tree pass's load bounded to 24 fF (commit after this
-record's first version), started from the tree stage at the end of this job
-and had not finished.
+E21, E20 with each tree pass's load bounded to 24 fF (c215a38), started from the
+tree stage at the end of this job and had not finished.
