@@ -334,6 +334,42 @@ ran beside it.
      - +14.2 ps, -4.3 ps
      - at least 0, hold missed
 
+The clock network's 11.16 mW, split by cell from sign-off's power report of
+each instance (internal power and the switching of the net each drives):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Count
+     - Power (mW)
+   * - branch buffers
+     - 413
+     - 6.18
+   * - gate clones ``ICGx8DC``
+     - 354
+     - 2.27
+   * - leaf buffers
+     - 169
+     - 1.44
+   * - register file clock buffers
+     - 18
+     - 0.35
+   * - gate clones ``ICGx3`` and ``ICGx5``
+     - 775
+     - 0.50
+   * - the 257 gates themselves
+     - 257
+     - 0.21
+   * - ECO clock slew buffers, trunk and port buffers
+     - 16
+     - 0.22
+
+An ``ICGx8DC`` clone takes about 6.4 µW and its 5.7 fF clock pin loads the
+branch above it, where an ``ICGx3`` clone takes 0.5 µW. Leaves of at most
+eight registers under ``ICGx3`` or ``ICGx5`` clones, and branch buffers sized
+for their loads, are the next attempt's means to reach 10 mW.
+
 The ports' registers stood within 43.8 ps of the mean at SS (limit 47.15 ps,
 1.0: 33.9 ps) and the register clock pins' slew at TT was 34.5 ps at worst.
 The goals themselves were not judged, as the run had no ``goals`` check;
