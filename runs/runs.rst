@@ -626,6 +626,18 @@ the trend.
      - 46,550
      - 7,806
      - 55.5%
+   * - E21
+     - c215a38
+     - 59
+     - E20 from the tree stage with each tree pass's load bounded to 24 fF; global route done, stopped in the detailed route
+     - +30.1
+     - 0
+     - +5.0 FF
+     - none
+     -
+     - 46,614
+     - 7,819
+     - 55.6%
 
 Records: ``first_synthesis.rst`` (P4 and S59, the slot count and the
 outline), ``spare_windows.rst`` (P4 and P5, spares in every window),
@@ -643,5 +655,5 @@ clock net bounded, and the whole sign-off run on it), ``a1_eco.rst`` (the
 A1 ECO tried on E17) and ``closure_e19.rst`` (E18b and E19, the spares and
 the ECO rounds' port timing, A0's sign-off and A1 on E19) and
 ``release_1_0.rst`` (S1, the sign-off of both steppings and release 1.0)
-and ``tree_e20.rst`` (B1, K1, E20a and E20, release 1.1's clock tree). The picture ``p06_place.png``
+and ``tree_e20.rst`` (B1, K1, E20a, E20 and E21, release 1.1's clock tree). The picture ``p06_place.png``
 shows P6 with the straps above M4 hidden.

@@ -420,4 +420,12 @@ Open
   SPEF (above).
 
 E21, E20 with each tree pass's load bounded to 24 fF (c215a38), started from the
-tree stage at the end of this job and had not finished.
+tree stage at the end of this job and was stopped in its detailed route.
+
+.. code-block:: text
+
+   cts      446 branch buffers, 14 cells from the clk pin; worst clone clock pin 39.9 ps at SS
+            on the estimate (E20: 77.7 ps); 1,140 hold cells; ss setup +5.1 ps, ff hold +10.0 ps
+   groute   no overflow, 619.3 mm; 59 hold cells; ss setup +30.1 ps, ff hold +5.0 ps;
+            46,614 cells, 7,818.8 um2; clk at SS 360.4 ps mean, 59.8 ps first to last,
+            at FF 187.6 ps and 36.7 ps (global-route estimate)

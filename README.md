@@ -35,8 +35,9 @@ latency 0.306 ns (0.583 ns) and register skew 0.084 ns (0.165 ns), and
 failed hold at FF by 4.3 ps on 11 endpoints. The own clock-path transition
 check fails on 28 clock gate pins at up to 69.6 ps at SS. These four misses
 stand in `signoff/pending` with their figures. The tree stage has since
-bounded each driver's load, and run E21 with it had reached global route
-when this was written. E20's A1 stage, views and whole sign-off have not
+bounded each driver's load, and run E21 with it reached global route
+(setup +30.1 ps at SS, hold +5.0 ps at FF, no overflow) and was stopped in
+the detailed route. E20's A1 stage, views and whole sign-off have not
 run, so release 1.1 is not made and its goals in
 `signoff/cupola_ssu.goals.toml` are open (`runs/tree_e20.rst`). The figures below are release 1.0's. To rebuild
 release 1.0, check out b68f279 and run `make signoff`.
