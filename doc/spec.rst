@@ -445,14 +445,22 @@ sees the same number of tree cells from its clock pin and the tree needs no
 padding.
 
 The registers of each clock net (a clock port or a clock gate's output) are
-first cut into leaves of at most 16 registers within 22 µm on either side
-and 36 µm of width and height together. Longer or larger leaves gave 80 to
-90 ps of slew at TT on routed wires (E14, R6). The scan stitch forms the
-leaves, so that it can order the chains by them, and marks each register
-with its leaf number. There are about 1,560 leaves.
+first cut into leaves of at most 16 registers. A leaf of a clock port spans
+at most 22 µm on either side and 36 µm of width and height together. Longer
+or larger leaves gave 80 to 90 ps of slew at TT on routed wires (E14, R6).
+A leaf of a clock gate may span the reach of a tree pass, 30 µm on a side
+and 40 µm together. Its net toggles only while the gate is enabled, whereas
+every further clone of the gate (below) is one more load on a branch net
+that toggles every cycle. On E20, with the narrower bound for every leaf,
+999 clones of mostly closed gates held 3,599 registers, about four a
+clone. The leaves of each clock are
+then grouped into clusters as the tree's first pass will group their
+drivers (below). The scan stitch forms both, so that it can order the
+chains by them, and marks each register with its leaf and cluster numbers.
+There are about 1,400 leaves in about 300 clusters.
 
-Every leaf gets one driver in its middle. An ungated leaf gets a
-``BUFx12f``. A gated leaf gets a clock gate of its own, so a gate whose
+Every leaf gets one driver in its middle. An ungated leaf gets a leaf
+buffer, sized for its load as the branch buffers are. A gated leaf gets a clock gate of its own, so a gate whose
 registers spread over several leaves is cloned, one copy to each leaf, each
 copy with the gate's enable and test enable. The slot line registers, for
 example, are bit-sliced by the slot read and spread over about
@@ -462,18 +470,19 @@ out of the tree (1.0 had one under each of the 257 gates), and clocks every
 gate as late as a leaf buffer. An enable path then has the cycle less one
 leaf driver's delay (about 25 ps at SS) and the gate's setup, where a gate
 over a subtree of its own lost the whole subtree's delay. A copy is sized
-for its leaf: ``ICGx3`` for up to four registers, ``ICGx5`` up to eight and
-``ICGx8DC`` above, which keeps the register clock pins under 40 ps at SS on
-the placement estimate and each gate within about 5 ps of a ``BUFx12f``
-leaf driver. The equivalence check compares each register's gated clock,
+for its leaf's load on the placement estimate (0.49 fF a register and the
+wire as estimated below): ``ICGx3`` up to 6 fF, ``ICGx5`` up to 10 fF and
+``ICGx8DC`` above. At SS they then take 31, 37 and 25 to 38 ps, against 23
+to 31 ps for a leaf buffer. The equivalence check compares each register's gated clock,
 and it fails when one clone is given another gate's enable.
 
 The leaf drivers are level 1. Each pass then groups the nodes of one level
-under ``BUFx12f`` drivers of the next, at most 24 fF of input pins to a
-driver (eight ``BUFx12f`` or four ``ICGx8DC``) and within 40 µm of width and
-height together, so that no input lies more than 20 µm from its driver. In
-E20, which counted eight nodes of any kind, eight ``ICGx8DC`` clock pins on
-one driver reached 69.6 ps at SS. A node that finds no partner gets its driver 20 µm towards
+under branch buffers of the next, at most 24 fF of input pins to a driver
+(eight ``BUFx12f`` or four ``ICGx8DC``) and within 40 µm of width and height
+together, so that no input lies more than 20 µm from its driver. In E20,
+which counted eight nodes of any kind, eight ``ICGx8DC`` clock pins on one
+driver reached 69.6 ps at SS. The first pass takes the scan stitch's
+clusters as its groups, each checked against the same bounds. A node that finds no partner gets its driver 20 µm towards
 the middle of the core, so that the sparse corners close in on the dense
 middle a few levels up, and the pass ends with one node. Near the top, where
 a pass would group fewer than two nodes in five, nodes are paired and each
@@ -487,6 +496,44 @@ buffer drives it through a buffer every 20 µm. The port buffer is needed
 because the constraints drive the ports with ``BUFx2`` cells, which gave
 104 ps at a root buffer 45 µm away (E17). The ``pclk`` tree is built the same
 way towards the middle of its 194 registers.
+
+Leaf and branch buffers are sized for their loads. A buffer that drives at
+most 12 fF on the placement estimate (input pins, and the net's half
+perimeter grown by the square root of an eighth of its pin count at
+0.17 fF/µm) is a ``BUFx6f``, and any other a ``BUFx12f``. The register file
+buffers, the port buffers and the trunks stay ``BUFx12f``. The table gives
+the Liberty delays at SS with a 30 ps input slew.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20
+
+   * - Load
+     - ``BUFx6f``
+     - ``BUFx12f``
+     - ``ICGx5``
+   * - 8 fF
+     - 27.6 ps
+     - 24.0 ps
+     - 34.6 ps
+   * - 16 fF
+     - 34.8 ps
+     - 28.1 ps
+     - 43.5 ps
+   * - 30 fF
+     - 46.9 ps
+     - 34.7 ps
+     - 58.3 ps
+
+A ``BUFx6f`` at 16 fF is as slow as a ``BUFx12f`` at 30 fF, so the delays
+of one level stay within the range that ``BUFx12f`` alone gave over the
+tree's loads, and its slew stays under 40 ps. The margin from 12 to 16 fF
+is for routed wire, which the estimate undercounts. A ``BUFx6f`` has half
+the input pin and half the internal power of a ``BUFx12f`` (3.3 against
+6.2 µW at the clock rate at TT with 24 fF). On E20, where every leaf and
+branch buffer was a ``BUFx12f``, they took 7.6 of the 11.16 mW of clock
+network power, and by their switching power in sign-off's report 408 of
+the 582 drove less than 16 fF.
 
 The register files' clock pins each get a buffer beside the pin, as two
 pins of a bank load 25 fF each and lie 31 µm apart. These buffers join the
@@ -509,9 +556,14 @@ in both modes at both corners, and fails where one is over.
 
 A driver whose spot falls over a register file or its 1 µm halo is moved to
 the nearest side of it before legalization, because legalization put such
-cells up to 12 µm away on the far side of a bank (R7). The first timing ECO
-round buffers every clock net with a pin above 54 ps on the extracted
-wires. Every port register must stay within 5% of the period (47.15 ps) of
+cells up to 12 µm away on the far side of a bank (R7). Every timing ECO
+round gives each clock net with a pin above 54 ps on the extracted wires a
+stronger driver (``BUFx6f`` to ``BUFx12f`` to ``BUFx16f``, ``ICGx3`` to
+``ICGx5`` to ``ICGx8DC``), and buffers the slow pins only where the driver is
+already the strongest. On E20 the rounds buffered such nets at the middle of
+their slow pins, which for a net whose every pin was slow is beside the
+driver, and three buffers in a row on one level-2 net left 11 register
+inputs 4.3 ps short of hold at FF. Every port register must stay within 5% of the period (47.15 ps) of
 the mean arrival. Because all registers have the same number of tree cells,
 the tree is meant to meet this by itself. The timing ECO corrects only what
 is left, with a buffer ahead of the clock pin of a gate whose earliest port
@@ -563,14 +615,16 @@ DFT
 The design is full scan. After synthesis a script swaps every flop for
 ``SDFH`` and, after placement, stitches 16 chains on ``clk`` and one on
 ``pclk``, with ``scan_in[k]`` and ``scan_out[k]`` as chain k. The chains
-follow the clock leaves. From the core's north-west corner a chain goes to
-the unvisited leaf whose middle is nearest its last register, and through
-each leaf from the register nearest where it entered to the nearest one
-left, so it leaves a leaf only after passing through all of it. This costs
-wire, because the leaves of the slot lines interleave: the chains take
-about 33 mm from QN to SI, where 1.0's bands of eight rows took 18 mm. A chain step
-between two registers of one leaf has no clock skew, and only the steps
-between leaves (about one in six) can need hold repair in ``shift``. The
+follow the clock clusters. From the core's north-west corner a chain goes
+to the unvisited cluster whose middle is nearest its last register, and
+through each cluster from the register nearest where it entered to the
+nearest one left, so it leaves a cluster only after passing through all of
+it. A chain step inside a cluster sees at most the difference between two
+leaf drivers on one branch buffer (up to about 15 ps at SS, less at FF), and
+only the steps between clusters can see the skew of the upper tree.
+Walking leaf by leaf (E20) cost wire, because the leaves of the slot lines
+interleave: the chains spanned 35.2 mm from QN to SI (the sum of pin to pin
+distances after the scan stitch), and 28.2 mm by clusters. The
 chains are balanced to within two flops: the 16 ``clk`` chains hold 568 or
 569 flops and the ``pclk`` chain 194, spare flops included. Every stage
 inverts, since ``SDFH`` has only QN, so a chain of odd length delivers

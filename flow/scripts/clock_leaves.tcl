@@ -1,9 +1,11 @@
 # Clock leaves, shared by the scan stitch and the tree stage
 
-# The scan stitch forms the leaves and marks every register with its leaf
-# number in the property clock_leaf. The tree stage gives each leaf a driver
-# of its own, so a chain that steps between registers of one leaf sees no
-# skew.
+# The scan stitch forms the leaves and their clusters and marks every
+# register with its leaf and cluster numbers in the properties clock_leaf
+# and clock_cluster. The tree stage gives each leaf a driver of its own and
+# each cluster one driver over its leaf drivers, so a chain that steps
+# between registers of one cluster sees only the difference between two
+# leaf drivers.
 
 # Items are {object x y weight}. The set is halved across its longer side
 # until every group weighs at most max_weight and spans at most max_side um
@@ -40,6 +42,30 @@ proc bounded_groups {items max_weight max_side max_sum} {
     [bounded_groups $rest $max_weight $max_side $max_sum]]
 }
 
+# Wire of a clock net on the placement estimate in um: the half perimeter
+# of its pins, grown by the square root of an eighth of their count
+proc estimated_wire {xs ys} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  set perimeter [expr {([lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]) / double($dbu)}]
+  return [expr {$perimeter * max(1.0, sqrt([llength $xs] / 8.0))}]
+}
+
+# Clock gate of a gated leaf, sized for its load on the placement estimate
+# (0.49 fF a register and 0.17 fF/um of wire): ICGx3 up to 6 fF, ICGx5 up
+# to 10 fF and ICGx8DC above. At SS they take 31, 37 and 25 to 38 ps there,
+# against 23 to 31 ps for a leaf buffer.
+proc leaf_gate_master {xs ys} {
+  set load [expr {0.49 * [llength $xs] + 0.17 * [estimated_wire $xs $ys]}]
+  if {$load <= 6.0} {
+    return ICGx3_ASAP7_75t_L
+  } elseif {$load <= 10.0} {
+    return ICGx5_ASAP7_75t_L
+  }
+  return ICGx8DC_ASAP7_75t_L
+}
+
 proc clock_pin_location {inst} {
   set iterm [$inst findITerm CLK]
   lassign [$iterm getAvgXY] found x y
@@ -68,6 +94,14 @@ proc clock_leaf {inst} {
   set property [odb::dbIntProperty_find $inst clock_leaf]
   if {$property eq "NULL"} {
     error "[$inst getName] has no clock leaf"
+  }
+  return [$property getValue]
+}
+
+proc clock_cluster {inst} {
+  set property [odb::dbIntProperty_find $inst clock_cluster]
+  if {$property eq "NULL"} {
+    error "[$inst getName] has no clock cluster"
   }
   return [$property getValue]
 }

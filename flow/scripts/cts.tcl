@@ -58,8 +58,54 @@ proc free_spot {x y} {
   return [list $x $y]
 }
 
+# Input pin capacitance in fF
+proc pin_capacitance {iterm} {
+  global pin_capacitances
+  set key "[[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]"
+  if {![info exists pin_capacitances($key)]} {
+    set pin_capacitances($key) [get_property [lindex [get_lib_pins */$key] 0] capacitance]
+  }
+  return $pin_capacitances($key)
+}
+
+# Buffer sizes
+# A tree buffer that drives at most 12 fF on this estimate is a BUFx6f,
+# which has half the input pin and half the internal power of a BUFx12f.
+# At SS a BUFx6f takes 35 ps at 16 fF, as long as a BUFx12f takes at 30 fF,
+# so a level's delays stay within the 22 to 38 ps that BUFx12f alone gave
+# over the tree's loads, and its slew stays under 40 ps. The margin from
+# 12 to 16 fF is for routed wire, which this estimate undercounts. On E20,
+# by their switching power in sign-off's report, 408 of the 582 leaf and
+# branch buffers drove less than 16 fF, and each BUFx12f took about 6 uW of
+# internal power at the workload.
+# The wire is estimated as for the leaves (estimated_wire), at the
+# estimate's 0.17 fF/um on M5.
+set small_buffer_master [$db findMaster BUFx6f_ASAP7_75t_L]
+proc size_tree_buffer {buffer} {
+  global small_buffer_master
+  set load 0.0
+  set xs {}
+  set ys {}
+  foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+      lassign [[$iterm getInst] getLocation] x y
+    }
+    lappend xs $x
+    lappend ys $y
+    if {[$iterm isInputSignal]} {
+      set load [expr {$load + [pin_capacitance $iterm]}]
+    }
+  }
+  if {$load + 0.17 * [estimated_wire $xs $ys] <= 12.0} {
+    $buffer swapMaster $small_buffer_master
+  }
+}
+
 # A tree cell drives a new net that takes over the given input pins. Each
 # role has its own name, so the tree's make-up can be read from a netlist.
+# Leaf and branch buffers are sized for their loads. The register file
+# buffers, the port buffer and the trunk stay BUFx12f.
 set tree_cells [dict create]
 proc tree_buffer {role x y loads} {
   global block buffer_master tree_cells
@@ -74,6 +120,9 @@ proc tree_buffer {role x y loads} {
   foreach iterm $loads {
     $iterm disconnect
     $iterm connect $output
+  }
+  if {$role in {leaf branch}} {
+    size_tree_buffer $buffer
   }
   return $buffer
 }
@@ -117,13 +166,32 @@ set reach [expr {20 * $dbu}]
 # instead, eight ICGx8DC clock pins of 5.7 fF each loaded one BUFx12f with
 # 53 fF over a channel of the macro row and reached 69.6 ps at SS (E20).
 proc node_load {node} {
-  global node_loads
-  set iterm [lindex $node 0]
-  set key "[[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]"
-  if {![info exists node_loads($key)]} {
-    set node_loads($key) [expr {int(ceil([get_property [lindex [get_lib_pins */$key] 0] capacitance]))}]
+  return [expr {int(ceil([pin_capacitance [lindex $node 0]]))}]
+}
+
+# Leaf drivers by the cluster of the registers that they clock, the scan
+# stitch's grouping, each cluster held to the first pass's bounds
+proc cluster_groups {items} {
+  set clusters [dict create]
+  foreach item $items {
+    set driver [[lindex $item 0] getInst]
+    set cluster ""
+    foreach iterm [[[$driver getFirstOutput] getNet] getITerms] {
+      if {[$iterm isInputSignal] && [is_flop [[$iterm getInst] getMaster]]} {
+        set cluster [clock_cluster [$iterm getInst]]
+        break
+      }
+    }
+    if {$cluster eq ""} {
+      error "leaf driver [$driver getName] clocks no register"
+    }
+    dict lappend clusters $cluster $item
   }
-  return $node_loads($key)
+  set groups {}
+  foreach cluster [lsort -integer [dict keys $clusters]] {
+    lappend groups {*}[regional_groups [dict get $clusters $cluster] 24 30.0 40.0]
+  }
+  return $groups
 }
 
 proc build_levels {entries attractor role} {
@@ -137,7 +205,11 @@ proc build_levels {entries attractor role} {
     set repeats 0
     if {[llength $current]} {
       set items [lmap node $current {list {*}$node [node_load $node]}]
-      set groups [regional_groups $items 24 30.0 40.0]
+      if {$level == 1} {
+        set groups [cluster_groups $items]
+      } else {
+        set groups [regional_groups $items 24 30.0 40.0]
+      }
       set sparse [expr {[llength $current] > 1 && [llength $groups] > 0.6 * [llength $current]}]
       if {$sparse} {
         set groups [regional_groups $items 2 1e6 1e6]
@@ -231,15 +303,9 @@ proc register_centre {net} {
 # clones share the gate's enable and test enable, so each register sees the
 # same gated clock, and every gate becomes a leaf driver on the common tree.
 # A gate high above a subtree of its own gave its enable path up to 130 ps
-# less time (R7: the slot line gates). Each gate is sized for its leaf:
-# ICGx3 up to four registers, ICGx5 up to eight, ICGx8DC above. With ICGx3
-# up to six and ICGx5 up to eleven, the register clock pins reached 51 ps
-# at SS on the placement estimate (38 ps now), and the gates' delays stay
-# within about 5 ps of a BUFx12f leaf driver's either way.
-proc gate_master {registers} {
-  set size [expr {$registers <= 4 ? "ICGx3" : ($registers <= 8 ? "ICGx5" : "ICGx8DC")}]
-  return [[ord::get_db] findMaster ${size}_ASAP7_75t_L]
-}
+# less time (R7: the slot line gates). Each gate is sized for its leaf's
+# load (leaf_gate_master), as the scan stitch sized it when it weighed the
+# leaf for its cluster.
 
 set gate_nodes {}
 set clones 0
@@ -275,7 +341,9 @@ foreach inst [$block getInsts] {
       }
       incr clones
     }
-    $gate swapMaster [gate_master [llength $registers]]
+    set master [leaf_gate_master [lmap register $registers {lindex $register 1}] \
+      [lmap register $registers {lindex $register 2}]]
+    $gate swapMaster [$db findMaster $master]
     lassign [centre $registers] x y
     $gate setLocation {*}[free_spot [expr {$x - [[$gate getMaster] getWidth] / 2}] $y]
     $gate setPlacementStatus PLACED

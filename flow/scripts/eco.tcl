@@ -214,13 +214,19 @@ if {$eco_clock_step} {
 }
 
 # Clock nets over the clock-path limit
-# The tree stage judges each tree net's reach before legalization, which
-# moved buffers placed over a staging bank up to 12 um. On R7 a few nets
-# then crossed two banks and routed around them, up to 108 ps at SS against
-# the 60 ps limit (global-route estimate). Each clock net with a pin above
-# 90% of the limit gets a buffer in the middle of those far pins, and one
-# more halfway to them where they lie over 20 um from the driver.
+# Each clock net with a pin above 90% of the limit gets a stronger driver
+# where the driver is a tree buffer below BUFx16f, which has the input pin of
+# a BUFx12f, or a clock gate below ICGx8DC. Otherwise the slow pins get a buffer at their middle, and one
+# more halfway to them where they lie over 20 um from the driver. On E20
+# every round put a buffer at the middle of a net whose loads were all slow,
+# which is beside its driver, and the three buffers in a row on one level-2
+# net left 11 register inputs 4.3 ps short of hold at FF.
+set stronger_drivers {
+  BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+  ICGx3_ASAP7_75t_L ICGx5_ASAP7_75t_L ICGx5_ASAP7_75t_L ICGx8DC_ASAP7_75t_L
+}
 set clock_slew_buffers 0
+set clock_slew_resized 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
   set driver {}
@@ -237,6 +243,14 @@ foreach net [$block getNets] {
     }
   }
   if {$driver eq "" || ![llength $far]} continue
+  set driver_master [[$driver getMaster] getName]
+  if {[dict exists $stronger_drivers $driver_master]} {
+    set master [dict get $stronger_drivers $driver_master]
+    $driver swapMaster [[ord::get_db] findMaster $master]
+    incr clock_slew_resized
+    puts [format "ECO: clock net %s, %d pins over 54 ps, driver %s now %s" [$net getName] [llength $far] [$driver getName] $master]
+    continue
+  }
   set xs [lsort -integer [lmap pin $far {lindex $pin 1}]]
   set ys [lsort -integer [lmap pin $far {lindex $pin 2}]]
   set x [expr {([lindex $xs 0] + [lindex $xs end]) / 2.0}]
@@ -257,7 +271,7 @@ foreach net [$block getNets] {
   }
   puts [format "ECO: clock net %s, %d pins over 54 ps, %.1f um from the driver" [$net getName] [llength $far] $distance]
 }
-puts "ECO: $clock_slew_buffers buffers on clock nets"
+puts "ECO: $clock_slew_resized clock drivers made stronger, $clock_slew_buffers buffers on clock nets"
 
 # Slew on the extracted wires
 # repair_design judges slew by its own wire estimate, and on R5's extracted

@@ -74,10 +74,16 @@ dict for {first second} $second_stage {
 }
 
 # Clock leaves
-# Each net that clocks registers is cut into leaves of at most 16 registers
-# within 22 um on either side and 36 um of width and height together, which
-# the tree stage gives a driver each, and never across a register file. A
-# synchronizer pair weighs two and stays in its first stage's leaf.
+# Each net that clocks registers is cut into leaves of at most 16 registers,
+# which the tree stage gives a driver each, never across a register file.
+# A leaf of a clock port spans at most 22 um on either side and 36 um of
+# width and height together. A leaf of a clock gate may span the reach of
+# a tree pass, 30 um on a side and 40 um together: its net toggles only
+# while the gate is enabled, and every further clone of the gate is one more
+# load on a branch net that toggles every cycle. On E20, 999 clones of
+# mostly closed gates held 3,599 registers, four a clone, and the branch
+# buffers over them took most of the clock network's power. A synchronizer
+# pair weighs two and stays in its first stage's leaf.
 set leaves [dict create]
 set leaf_count 0
 foreach net [register_clock_nets] {
@@ -89,7 +95,12 @@ foreach net [register_clock_nets] {
     set weight [expr {[dict exists $second_stage [$inst getName]] ? 2 : 1}]
     lappend items [list $inst {*}[clock_pin_location $inst] $weight]
   }
-  foreach group [regional_groups $items 16 22.0 36.0] {
+  if {[llength [$net getBTerms]]} {
+    set groups [regional_groups $items 16 22.0 36.0]
+  } else {
+    set groups [regional_groups $items 16 30.0 40.0]
+  }
+  foreach group $groups {
     set units {}
     foreach item $group {
       set inst [lindex $item 0]
@@ -106,34 +117,92 @@ foreach net [register_clock_nets] {
       }
       lappend units $unit
     }
-    dict set leaves $leaf_count [list $root $units]
+    set weight 3
+    if {![llength [$net getBTerms]]} {
+      set xs {}
+      set ys {}
+      foreach inst [concat {*}$units] {
+        lassign [clock_pin_location $inst] x y
+        lappend xs $x
+        lappend ys $y
+      }
+      if {[leaf_gate_master $xs $ys] eq "ICGx8DC_ASAP7_75t_L"} {
+        set weight 7
+      }
+    }
+    dict set leaves $leaf_count [list $root $units $weight]
     incr leaf_count
   }
 }
 puts "$leaf_count clock leaves"
 
+# Clock clusters
+# The tree stage hangs the drivers of one cluster's leaves on one driver, so
+# a chain can walk a whole cluster and see only the difference between two
+# leaf drivers. The leaves of each clock are grouped as that pass would
+# group their drivers: at most 24 fF of driver input pins within 30 um on a
+# side and 40 um of width and height together, never across a register
+# file. A leaf driver weighs 3 fF, or 7 fF for a clock gate that the tree
+# stage makes an ICGx8DC.
+proc leaf_centre {units} {
+  set xs {}
+  set ys {}
+  foreach inst [concat {*}$units] {
+    lassign [clock_pin_location $inst] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  return [list [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
+    [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]]
+}
+
+set clusters [dict create]
+set cluster_count 0
+foreach root {clk pclk} {
+  set items {}
+  dict for {leaf entry} $leaves {
+    lassign $entry leaf_root units weight
+    if {$leaf_root eq $root} {
+      lappend items [list $leaf {*}[leaf_centre $units] $weight]
+    }
+  }
+  foreach group [regional_groups $items 24 30.0 40.0] {
+    set members [lmap item $group {lindex $item 0}]
+    foreach leaf $members {
+      foreach inst [concat {*}[lindex [dict get $leaves $leaf] 1]] {
+        odb::dbIntProperty_create $inst clock_cluster $cluster_count
+      }
+    }
+    dict set clusters $cluster_count [list $root $members]
+    incr cluster_count
+  }
+}
+puts "$cluster_count clock clusters"
+
 # Chain order
-# A chain goes from leaf to leaf, each time to the unvisited leaf whose
-# middle is nearest its last register, starting at the core's north-west
-# corner, and through each leaf from the register nearest where it entered
-# to the nearest one left, so it leaves a leaf only once it has passed
-# through all of it. Walked in bands of leaves and of rows, the chains took
-# 45 mm of wire from QN to SI, and 33 mm this way. The bands of 1.0, which
-# ignored the leaves, took 18 mm: the leaves of the slot lines interleave.
+# A chain goes from cluster to cluster, each time to the unvisited cluster
+# whose middle is nearest its last register, starting at the core's
+# north-west corner, and through each cluster from the register nearest
+# where it entered to the nearest one left, so it leaves a cluster only once
+# it has passed through all of it. Walked leaf by leaf (E20), the chains
+# spanned 35.2 mm from QN to SI, pin to pin, because the leaves of the slot
+# lines interleave, and 28.2 mm by clusters.
 set core [$block getCoreArea]
 proc distance {x0 y0 x1 y1} {
   return [expr {abs($x0 - $x1) + abs($y0 - $y1)}]
 }
 
 proc chain_order {root} {
-  global leaves core
+  global leaves clusters core
   set pending {}
-  dict for {leaf entry} $leaves {
-    lassign $entry leaf_root units
-    if {$leaf_root ne $root} continue
+  dict for {cluster entry} $clusters {
+    lassign $entry cluster_root members
+    if {$cluster_root ne $root} continue
     set placed {}
-    foreach unit $units {
-      lappend placed [list {*}[centre [lindex $unit 0]] $unit]
+    foreach leaf $members {
+      foreach unit [lindex [dict get $leaves $leaf] 1] {
+        lappend placed [list {*}[centre [lindex $unit 0]] $unit]
+      }
     }
     set xs [lsort -integer [lmap unit $placed {lindex $unit 0}]]
     set ys [lsort -integer [lmap unit $placed {lindex $unit 1}]]
