@@ -170,7 +170,10 @@ proc node_load {node} {
 }
 
 # Leaf drivers by the cluster of the registers that they clock, the scan
-# stitch's grouping, each cluster held to the first pass's bounds
+# stitch's grouping, each cluster held to the first pass's bounds. A leaf
+# driver stands up to half a cell from its leaf's middle, and the stitch
+# legalizes after forming the clusters, so a cluster at its bounds can come
+# out split here.
 proc cluster_groups {items} {
   set clusters [dict create]
   foreach item $items {
@@ -188,9 +191,15 @@ proc cluster_groups {items} {
     dict lappend clusters $cluster $item
   }
   set groups {}
+  set clusters_split 0
   foreach cluster [lsort -integer [dict keys $clusters]] {
-    lappend groups {*}[regional_groups [dict get $clusters $cluster] 24 30.0 40.0]
+    set parts [regional_groups [dict get $clusters $cluster] 24 30.0 40.0]
+    if {[llength $parts] > 1} {
+      incr clusters_split
+    }
+    lappend groups {*}$parts
   }
+  puts "[dict size $clusters] clock clusters, $clusters_split of them split"
   return $groups
 }
 
@@ -212,7 +221,7 @@ proc build_levels {entries attractor role} {
       }
       set sparse [expr {[llength $current] > 1 && [llength $groups] > 0.6 * [llength $current]}]
       if {$sparse} {
-        set groups [regional_groups $items 2 1e6 1e6]
+        set groups [regional_groups [lmap item $items {lreplace $item 3 3 1}] 2 1e6 1e6]
         set longest 0
         foreach group $groups {
           lassign [centre $group] x y

@@ -122,6 +122,69 @@ set_global_routing_layer_adjustment M4-M7 0.1
 global_route -start_incremental -allow_congestion -congestion_iterations 3
 repair_design
 
+# Clock nets over the clock-path limit
+# Each clock net with a pin above 90% of the limit gets a stronger driver
+# where the driver is a tree buffer below BUFx16f, which has the input pin of
+# a BUFx12f, or, in the first round only, a clock gate below ICGx8DC. A
+# stronger gate clocks its registers earlier, so this comes ahead of the
+# port registers' step below, which only the first round runs. Otherwise
+# the slow pins get a buffer at their middle, and one more halfway to them
+# where they lie over 20 um from the driver. On E20
+# every round put a buffer at the middle of a net whose loads were all slow,
+# which is beside its driver, and the three buffers in a row on one level-2
+# net left 11 register inputs 4.3 ps short of hold at FF.
+set stronger_drivers {
+  BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+  ICGx3_ASAP7_75t_L ICGx5_ASAP7_75t_L ICGx5_ASAP7_75t_L ICGx8DC_ASAP7_75t_L
+}
+set clock_slew_buffers 0
+set clock_slew_resized 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver {}
+  set far {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+      continue
+    }
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    if {[$iterm isInputSignal] && [get_property $pin slew_max] > 54.0} {
+      lassign [$iterm getAvgXY] found x y
+      lappend far [list $pin $x $y $iterm]
+    }
+  }
+  if {$driver eq "" || ![llength $far]} continue
+  set driver_master [[$driver getMaster] getName]
+  if {[dict exists $stronger_drivers $driver_master] && ($eco_clock_step || [string match BUF* $driver_master])} {
+    set master [dict get $stronger_drivers $driver_master]
+    $driver swapMaster [[ord::get_db] findMaster $master]
+    incr clock_slew_resized
+    puts [format "ECO: clock net %s, %d pins over 54 ps, driver %s now %s" [$net getName] [llength $far] [$driver getName] $master]
+    continue
+  }
+  set xs [lsort -integer [lmap pin $far {lindex $pin 1}]]
+  set ys [lsort -integer [lmap pin $far {lindex $pin 2}]]
+  set x [expr {([lindex $xs 0] + [lindex $xs end]) / 2.0}]
+  set y [expr {([lindex $ys 0] + [lindex $ys end]) / 2.0}]
+  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins [lmap pin $far {lindex $pin 0}] \
+    -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
+    -buffer_name ${eco_stage}_clock_slew_$clock_slew_buffers -net_name ${eco_stage}_clock_slew_net_$clock_slew_buffers
+  incr clock_slew_buffers
+  lassign [$driver getLocation] driver_x driver_y
+  set distance [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu)}]
+  if {$distance > 20.0} {
+    # The buffer's name gets a suffix, so it is found as the far pins' new driver.
+    set buffer [[[[lindex $far 0 3] getNet] getFirstOutput] getInst]
+    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins [get_pins [$buffer getName]/A] \
+      -location [list [expr {($x + $driver_x) / 2.0 / $dbu}] [expr {($y + $driver_y) / 2.0 / $dbu}]] \
+      -buffer_name ${eco_stage}_clock_slew_$clock_slew_buffers -net_name ${eco_stage}_clock_slew_net_$clock_slew_buffers
+    incr clock_slew_buffers
+  }
+  puts [format "ECO: clock net %s, %d pins over 54 ps, %.1f um from the driver" [$net getName] [llength $far] $distance]
+}
+puts "ECO: $clock_slew_resized clock drivers made stronger, $clock_slew_buffers buffers on clock nets"
+
 # Port register clocks
 # Every port register must stay within 5% of the period (47.15 ps) of the
 # mean arrival. The tree gives every register the same number of cells, so
@@ -129,7 +192,7 @@ repair_design
 # whose earliest port register arrives more than 40 ps before the mean of
 # all port registers gets a buffer ahead of its clock pin, up to four in
 # turn. On R5, whose builder balanced the gated subtrees coarsely, 493 of
-# the 1,881 port registers stood outside the 5%. The second round leaves
+# the 1,881 port registers stood outside the 5%. The later rounds leave
 # the gates as the first round set them.
 proc clock_gate_of {pin} {
   set block [ord::get_db_block]
@@ -213,65 +276,6 @@ if {$eco_clock_step} {
   puts "ECO: $clock_delays clock delay buffers"
 }
 
-# Clock nets over the clock-path limit
-# Each clock net with a pin above 90% of the limit gets a stronger driver
-# where the driver is a tree buffer below BUFx16f, which has the input pin of
-# a BUFx12f, or a clock gate below ICGx8DC. Otherwise the slow pins get a buffer at their middle, and one
-# more halfway to them where they lie over 20 um from the driver. On E20
-# every round put a buffer at the middle of a net whose loads were all slow,
-# which is beside its driver, and the three buffers in a row on one level-2
-# net left 11 register inputs 4.3 ps short of hold at FF.
-set stronger_drivers {
-  BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
-  ICGx3_ASAP7_75t_L ICGx5_ASAP7_75t_L ICGx5_ASAP7_75t_L ICGx8DC_ASAP7_75t_L
-}
-set clock_slew_buffers 0
-set clock_slew_resized 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} continue
-  set driver {}
-  set far {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-      continue
-    }
-    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-    if {[$iterm isInputSignal] && [get_property $pin slew_max] > 54.0} {
-      lassign [$iterm getAvgXY] found x y
-      lappend far [list $pin $x $y $iterm]
-    }
-  }
-  if {$driver eq "" || ![llength $far]} continue
-  set driver_master [[$driver getMaster] getName]
-  if {[dict exists $stronger_drivers $driver_master]} {
-    set master [dict get $stronger_drivers $driver_master]
-    $driver swapMaster [[ord::get_db] findMaster $master]
-    incr clock_slew_resized
-    puts [format "ECO: clock net %s, %d pins over 54 ps, driver %s now %s" [$net getName] [llength $far] [$driver getName] $master]
-    continue
-  }
-  set xs [lsort -integer [lmap pin $far {lindex $pin 1}]]
-  set ys [lsort -integer [lmap pin $far {lindex $pin 2}]]
-  set x [expr {([lindex $xs 0] + [lindex $xs end]) / 2.0}]
-  set y [expr {([lindex $ys 0] + [lindex $ys end]) / 2.0}]
-  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins [lmap pin $far {lindex $pin 0}] \
-    -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
-    -buffer_name ${eco_stage}_clock_slew_$clock_slew_buffers -net_name ${eco_stage}_clock_slew_net_$clock_slew_buffers
-  incr clock_slew_buffers
-  lassign [$driver getLocation] driver_x driver_y
-  set distance [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu)}]
-  if {$distance > 20.0} {
-    # The buffer's name gets a suffix, so it is found as the far pins' new driver.
-    set buffer [[[[lindex $far 0 3] getNet] getFirstOutput] getInst]
-    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins [get_pins [$buffer getName]/A] \
-      -location [list [expr {($x + $driver_x) / 2.0 / $dbu}] [expr {($y + $driver_y) / 2.0 / $dbu}]] \
-      -buffer_name ${eco_stage}_clock_slew_$clock_slew_buffers -net_name ${eco_stage}_clock_slew_net_$clock_slew_buffers
-    incr clock_slew_buffers
-  }
-  puts [format "ECO: clock net %s, %d pins over 54 ps, %.1f um from the driver" [$net getName] [llength $far] $distance]
-}
-puts "ECO: $clock_slew_resized clock drivers made stronger, $clock_slew_buffers buffers on clock nets"
 
 # Slew on the extracted wires
 # repair_design judges slew by its own wire estimate, and on R5's extracted
