@@ -8,7 +8,10 @@ R2-1 to R2-3 came up later, when the tracker rules were worked through again
 cycle by cycle, and went through the same review. CT-1 to CT-5 came from the
 review of the rebuilt clock tree and scan order of release 1.1 (specification,
 sections Clock tree and DFT), hunting in shift mode, at the register files'
-clock pins, in the ``pclk`` tree and against the A1 stepping's needs. Bench runs are selected by
+clock pins, in the ``pclk`` tree and against the A1 stepping's needs. CT-6 to
+CT-9 came from the same review of the tree's second form, with buffers and
+gates sized for their loads, wider gated leaves and chains by cluster. Bench
+runs are selected by
 ``+test=NAME``. The Murphi models run with ``make model``. Results are kept in
 the run records, not here.
 
@@ -204,3 +207,46 @@ the run records, not here.
      - minor
      - None in the plan. The path is timed like any other.
      - tree stage and global route setup at SS, sign-off ``slack``
+   * - CT-6
+     - A gate sized by load alone can lose its enable's setup
+     - An ``ICGx8DC`` needs about 85 ps of enable setup at SS against about
+       52 ps for an ``ICGx5``. A gate of 16 registers over 28 × 12 µm was two
+       ``ICGx5`` leaves under the narrower bound and is one ``ICGx8DC`` leaf
+       under the wider one, which takes about 34 ps from its enable path.
+       The slot line gates' enables had about 4.5 ps to spare in 1.0.
+     - serious
+     - None in the sizing. The tree stage and global route repair setup at
+       SS with the clones in place, A1 resizes nothing, and the A1 reserve is
+       checked on the A0 database. Gate enable slack is reported by clone
+       size in the run record.
+     - tree stage and global route setup at SS, sign-off ``slack``, own
+       check ``a1-slack``
+   * - CT-7
+     - The ECO's slew step can resize a gate in a round that runs no port
+       check after it
+     - The step ran in all three rounds, after the first round's port
+       register step. An ``ICGx5`` made an ``ICGx8DC`` clocks its registers
+       about 15 ps earlier, and in the third round only the route follows.
+     - minor
+     - Gates are resized in the first round only, ahead of its port
+       register step. Later rounds resize buffers only.
+     - sign-off ``clocks`` (port registers), own check ``clock-slew``
+   * - CT-8
+     - The sparse passes never pair nodes
+     - With node weights in whole fF (``BUFx12f`` 3), the pairing call's
+       weight limit of 2 leaves every node alone, so each walks 20 µm to
+       the middle and the tree gets a level more than paired nodes need
+       (E21: 14 cells from the pin against E20's 13).
+     - minor
+     - The pairing counts nodes, weight 1 each.
+     - tree stage log (cells from the pin), clock latency and skew goals
+   * - CT-9
+     - The tree stage can split a cluster that the scan stitch formed
+     - The first pass checks each cluster with its drivers' spots, up to
+       half a cell from the leaf's middle, and after the stitch's
+       legalization. A cluster at its 30 µm bound can then split under two
+       drivers, and a chain step inside it sees the upper tree's skew.
+     - minor
+     - No change. The tree stage counts the split clusters in its log, and
+       hold repair covers those steps.
+     - tree stage log, sign-off ``slack`` hold in ``shift``
