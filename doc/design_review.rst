@@ -213,7 +213,6 @@ the run records, not here.
        52 ps for an ``ICGx5``. A gate of 16 registers over 28 × 12 µm was two
        ``ICGx5`` leaves under the narrower bound and is one ``ICGx8DC`` leaf
        under the wider one, which takes about 34 ps from its enable path.
-       The slot line gates' enables had about 4.5 ps to spare in 1.0.
      - serious
      - None in the sizing. The tree stage and global route repair setup at
        SS with the clones in place, A1 resizes nothing, and the A1 reserve is
