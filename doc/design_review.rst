@@ -237,8 +237,12 @@ the run records, not here.
        the middle and the tree gets a level more than paired nodes need
        (E21: 14 cells from the pin against E20's 13).
      - minor
-     - The pairing counts nodes, weight 1 each.
-     - tree stage log (cells from the pin), clock latency and skew goals
+     - Pairing by count was tried (E22's first tree stage) and spread the
+       register arrivals over 81.7 ps at SS on the global route, against
+       59.4 ps with every node stepping alone (K2). The sparse passes now
+       step every node alone, and the plan says so.
+     - tree stage and global route arrivals in the run record, clock
+       latency and skew goals
    * - CT-9
      - The tree stage can split a cluster that the scan stitch formed
      - The first pass checks each cluster with its drivers' spots, up to

@@ -485,9 +485,13 @@ driver reached 69.6 ps at SS. The first pass takes the scan stitch's
 clusters as its groups, each checked against the same bounds. A node that finds no partner gets its driver 20 µm towards
 the middle of the core, so that the sparse corners close in on the dense
 middle a few levels up, and the pass ends with one node. Near the top, where
-a pass would group fewer than two nodes in five, nodes are paired and each
-pair is driven from its midpoint, with the same number of repeaters on
-every branch of that pass. Below the top of the macro row, leaves and tree
+a pass would group fewer than two nodes in five, every node of the pass
+steps alone, so the upper levels are nets of one load and about 20 µm.
+Pairs driven from their midpoints looked better on the placement estimate,
+but on a global route one pair of the top pass came out 27 ps apart on its
+two 30 µm branches, and the register arrivals spread over 81.7 ps at SS
+against 59.4 ps with every node stepping alone (E22's first tree stage and
+K2). Below the top of the macro row, leaves and tree
 nets never join two gaps between register files, because the grid's M5 and
 M6 straps over the row leave a clock net no way across it. On the first
 tree one such net was routed 110 µm round the north end of the row and

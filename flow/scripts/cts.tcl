@@ -149,14 +149,15 @@ proc centre {nodes} {
 # than 20 um from its driver. A node that finds no partner gets its driver
 # 20 um towards the attractor, the middle of the whole tree, so that lone
 # nodes close in. Nodes in a channel of the macro row are grouped only with
-# nodes of the same channel, and a lone one steps 20 um north, out of it. Near the top the nodes are too sparse for that: once a
-# pass would group fewer than two in five, the nodes are paired by count
-# alone, each pair driven from its midpoint, so both wires of a pair are
-# equally long. Every branch of such a pass gets the same number of
-# repeaters, one for each 40 um of the pass's longest branch beyond the
-# first, so the levels stay equal (two loads at 40 um take about the wire
-# delay of eight at 20 um). Pairs gave 56 ps of spread at SS on the
-# placement estimate against 70 ps for groups of four, one level more.
+# nodes of the same channel, and a lone one steps 20 um north, out of it.
+# Near the top the nodes are too sparse to group: once a pass would group
+# fewer than two in five, every node of the pass steps alone, so the upper
+# levels are nets of one load and about 20 um each. Pairs driven from their
+# midpoints, with equal repeaters on every branch of a pass, gave 56 ps of
+# spread at SS on E20's placement estimate, but on E22's global route one
+# pair of the top pass came out 27 ps apart on its two 30 um branches, and
+# the spread reached 81.7 ps against 59.4 ps with every node stepping alone
+# (K2, the same tree otherwise).
 # Nodes that enter higher up, the register file clocks, join at their own
 # level. The pass ends with one node, whose level is returned with it.
 set reach [expr {20 * $dbu}]
@@ -211,7 +212,6 @@ proc build_levels {entries attractor role} {
   set current [expr {[dict exists $entries 1] ? [dict get $entries 1] : {}}]
   while {$level < $top || [llength $current] > 1} {
     set next {}
-    set repeats 0
     if {[llength $current]} {
       set items [lmap node $current {list {*}$node [node_load $node]}]
       if {$level == 1} {
@@ -221,15 +221,7 @@ proc build_levels {entries attractor role} {
       }
       set sparse [expr {[llength $current] > 1 && [llength $groups] > 0.6 * [llength $current]}]
       if {$sparse} {
-        set groups [regional_groups [lmap item $items {lreplace $item 3 3 1}] 2 1e6 1e6]
-        set longest 0
-        foreach group $groups {
-          lassign [centre $group] x y
-          foreach item $group {
-            set longest [expr {max($longest, abs([lindex $item 1] - $x) + abs([lindex $item 2] - $y))}]
-          }
-        }
-        set repeats [expr {max(0, int(ceil($longest / (2.0 * $reach))) - 1)}]
+        set groups [lmap item $items {list $item}]
       }
       foreach group $groups {
         lassign [centre $group] x y
@@ -241,27 +233,11 @@ proc build_levels {entries attractor role} {
           set x [expr {$x + $step * ($attractor_x - $x)}]
           set y [expr {$y + $step * ($attractor_y - $y)}]
         }
-        set loads {}
-        foreach item $group {
-          lassign $item load load_x load_y
-          for {set step $repeats} {$step >= 1} {incr step -1} {
-            set fraction [expr {$step / double($repeats + 1)}]
-            set repeater [tree_buffer $role [expr {$x + $fraction * ($load_x - $x)}] \
-              [expr {$y + $fraction * ($load_y - $y)}] [list $load]]
-            set load [lindex [node $repeater A] 0]
-          }
-          lappend loads $load
-        }
-        set driver [tree_buffer $role $x $y $loads]
+        set driver [tree_buffer $role $x $y [lmap item $group {lindex $item 0}]]
         lappend next [node $driver A]
       }
     }
-    for {set step 0} {$step <= $repeats} {incr step} {
-      incr level
-      if {$step < $repeats && [dict exists $entries $level]} {
-        error "level $level has entries that the repeaters of a sparse pass skip"
-      }
-    }
+    incr level
     if {[dict exists $entries $level]} {
       lappend next {*}[dict get $entries $level]
     }
