@@ -638,6 +638,42 @@ the trend.
      - 46,614
      - 7,819
      - 55.6%
+   * - K2a
+     - none (working tree)
+     - 59
+     - tree stage and global route by hand on E20's placement: buffers sized for their loads, clusters, chains by cluster (8 threads)
+     - +30.2
+     - 0
+     - +7.6 FF
+     - none
+     -
+     -
+     -
+     -
+   * - K2
+     - 30b854e
+     - 59
+     - K2a with gated leaves up to 30 µm and gates sized for their loads (tree stage 6 threads, global route 8)
+     - +30.1
+     - 0
+     - +6.8 FF
+     - none
+     -
+     -
+     -
+     -
+   * - E22a
+     - 1b9583e
+     - 59
+     - release 1.1's flow from an empty build folder (stages to the scan stitch at f0cad4a) with the sparse passes pairing by count; global route, stopped for its 81.7 ps spread
+     - +30.1
+     - 0
+     - +5.1 FF
+     - none
+     -
+     -
+     -
+     -
 
 Records: ``first_synthesis.rst`` (P4 and S59, the slot count and the
 outline), ``spare_windows.rst`` (P4 and P5, spares in every window),
@@ -655,5 +691,5 @@ clock net bounded, and the whole sign-off run on it), ``a1_eco.rst`` (the
 A1 ECO tried on E17) and ``closure_e19.rst`` (E18b and E19, the spares and
 the ECO rounds' port timing, A0's sign-off and A1 on E19) and
 ``release_1_0.rst`` (S1, the sign-off of both steppings and release 1.0)
-and ``tree_e20.rst`` (B1, K1, E20a, E20 and E21, release 1.1's clock tree). The picture ``p06_place.png``
+and ``tree_e20.rst`` (B1, K1, E20a, E20, E21, K2a, K2, E22a and E22, release 1.1's clock tree). The picture ``p06_place.png``
 shows P6 with the straps above M4 hidden.

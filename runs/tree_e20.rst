@@ -1,6 +1,6 @@
-=====================================================
-Release 1.1: the clock tree rebuilt (B1, K1, E20)
-=====================================================
+==========================================================
+Release 1.1: the clock tree rebuilt (B1, K1, E20, K2, E22)
+==========================================================
 
 Release 1.0's ``clk`` tree came from the builder, with the tree stage's own
 splits, repeaters and pads on top, and hold repair then took about 7,400
@@ -429,3 +429,106 @@ tree stage at the end of this job and was stopped in its detailed route.
    groute   no overflow, 619.3 mm; 59 hold cells; ss setup +30.1 ps, ff hold +5.0 ps;
             46,614 cells, 7,818.8 um2; clk at SS 360.4 ps mean, 59.8 ps first to last,
             at FF 187.6 ps and 36.7 ps (global-route estimate)
+
+Second attempt (K2a, K2, E22a)
+==============================
+
+E20's sign-off split its clock network power by cell (above): the leaf and
+branch buffers, all ``BUFx12f``, took 7.6 of the 11.16 mW, and each took
+about 6 µW of internal power whatever it drove, while by their switching
+power 408 of the 582 drove less than 16 fF. The branch buffers also toggle
+every cycle over the gate clones, most of them clones of mostly closed
+gates: 999 ``ICGx3`` and ``ICGx5`` clones held 3,599 registers, about four
+a clone, because a slot field's registers are bit-sliced across the
+tracker and a 22 µm leaf catches few of them. The second attempt changes
+three things (specification, Clock tree and DFT):
+
+* leaf and branch buffers that drive at most 12 fF on the placement
+  estimate are ``BUFx6f``, which has half the internal power and half the
+  input pin of a ``BUFx12f``, and each gate clone is sized for its leaf's
+  load rather than its register count;
+* a leaf of a clock gate may span the reach of a tree pass (30 µm on a
+  side, 40 µm together), since its net toggles only while the gate is
+  enabled, and every clone saved is one load less on a net that always
+  toggles;
+* the scan stitch groups the leaves into clusters, which the tree's first
+  pass takes as its groups, and the chains walk cluster by cluster
+  (28.2 mm from QN to SI, pin to pin, against 35.2 mm on E20).
+
+The ECO's slew step now makes a slow clock net's driver stronger rather
+than buffering its loads beside it, which was the cause of E20's hold miss.
+
+K2a (sizing and clusters only, from the working tree, 8 threads) and K2
+(all three, 30b854e, 6 threads for the tree stage and 8 for the global
+route) ran the scan stitch, tree stage and global route by hand on E20's
+placement, which the rebuild below repeated. The power is a session of
+the project's own at SS on each database's estimate with the workload
+activity of E20's sign-off run mapped onto it by name (clone pins take
+their gate's figures), so the trees compare with each other and with E20,
+and the sign-off run on the workload decides the goal. On E20's tree
+stage this reads 8.82 mW against sign-off's 11.16 mW on the routed E20.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (tree stage unless stated)
+     - E20
+     - K2a
+     - K2
+   * - leaves, clusters
+     - 1,555, none
+     - 1,555, 355
+     - 1,395, 303
+   * - gates at the leaves (clones), branch buffers
+     - 1,386 (1,129), 413
+     - 1,386 (1,129), 505
+     - 1,226 (969), 434
+   * - cells from the ``clk`` pin to the registers
+     - 13
+     - 15
+     - 14
+   * - hold cells at the tree stage
+     - 1,127
+     - 929
+     - 992
+   * - clock network power, workload activity, SS estimate
+     - 8.82 mW
+     - 8.38 mW
+     - 6.36 mW (global route 6.66 mW)
+   * - clk arrival at SS, first to last (placement estimate)
+     - 322.5 to 369.7 ps
+     - 345.9 to 401.4 ps
+     - 332.3 to 387.5 ps
+   * - clk arrival at SS, first to last (global route)
+     - 330.9 ps mean, 55.3 ps
+     -
+     - 338.4 to 397.8 ps, 59.4 ps
+   * - worst clock pin slew at SS (placement estimate)
+     - 77.7 ps
+     - 41.8 ps
+     - 38.7 ps
+   * - global route: setup at SS, hold at FF, overflow
+     - +30.0 ps, +6.6 ps, none
+     - +30.2 ps, +7.6 ps, none
+     - +30.1 ps, +6.8 ps, none
+
+The sizing alone saved 5% of the clock power, since most of the branch
+buffers sit at level 2 over clones whose clock pins add up to more than
+12 fF. The wider gated leaves saved a further 24%: 160 fewer clones and 71
+fewer branch buffers, and lighter level-2 nets, which now take ``BUFx6f``
+(227 of 311 level-2 buffers, against none on E20). By cell on K2's global
+route: branch buffers 3.54 mW, gate clones 2.01 mW, leaf buffers 0.81 mW,
+register file buffers 0.28 mW (the gate figure counts the 257 gates with their clones).
+
+A review of the second form (design review, CT-6 to CT-9) found that the
+sparse passes had not paired nodes since their weights became whole fF,
+so every node of a sparse pass stepped alone. E22a (1b9583e, the rebuild
+below to global route) paired them by count again: one cell fewer from
+the pin, but the two 30 µm branches of the top pass's pair came out 27 ps
+apart on the global route, one branch pin reached 62.8 ps of slew, and the
+arrivals spread from 348.3 to 430.0 ps (81.7 ps) at SS. The sparse passes
+now step every node alone, as in K2, and the pairing code is gone. CT-6
+asked for the gates' enable slack by clone size, since an ``ICGx8DC`` needs
+about 34 ps more enable setup than an ``ICGx5``; on E22a's tree stage the
+worst enables were +5.3 ps (``ICGx3``), +35.2 ps (``ICGx5``) and +24.3 ps
+(``ICGx8DC``) at SS after the stage's repair.
