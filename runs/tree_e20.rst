@@ -532,3 +532,33 @@ asked for the gates' enable slack by clone size, since an ``ICGx8DC`` needs
 about 34 ps more enable setup than an ``ICGx5``; on E22a's tree stage the
 worst enables were +5.3 ps (``ICGx3``), +35.2 ps (``ICGx5``) and +24.3 ps
 (``ICGx8DC``) at SS after the stage's repair.
+
+E22
+===
+
+E22 is the release candidate's flow from an empty build folder at 12
+threads: the stages to the scan stitch were built at f0cad4a, and the tree
+stage onwards at 3b4b5ec, whose scan stitch inputs are the same (the
+stamps matched). Its tree stage and global route repeated K2's figures
+exactly (K2 ran the tree stage at 6 threads and the global route at 8).
+
+.. code-block:: text
+
+   scan_stitch   1,395 leaves in 303 clusters; 16 chains of 568 or 569 on clk, 194 on pclk;
+                 28.2 mm QN to SI, pin to pin
+   cts           1,226 gates at the leaves (969 clones), 434 branch, 169 leaf, 18 register file,
+                 2 port and 2 trunk buffers; 14 cells from the clk pin, 4 from the pclk pin;
+                 300 clusters, 3 split by the first pass
+                 992 hold cells; ss setup WNS +4.5 ps, ff hold WNS +10.0 ps
+   groute        no overflow, 608.1 mm; 1 hold cell; ss setup WNS +30.1 ps, ff hold WNS +6.8 ps
+                 clk at SS 338.4 to 397.8 ps (global-route estimate)
+   census        1,851 tree cells, 510.6 um2 (E20: 1,990 and 731.8 um2 at the same stage);
+                 993 hold cells: 782 register data, 206 scan inputs, 5 several
+
+.. figure:: e22_clock_tree.png
+
+   E22's ``clk`` tree (red trunk, orange upper passes, blue lower levels,
+   green leaf nets, pale green register pins) and ``pclk`` tree (purple) over
+   the floorplan at global route (``make tree-picture``). The upper passes
+   are nets of one load that step towards the middle of the core, where the
+   trunk from the north pin meets them.
