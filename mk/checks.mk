@@ -84,7 +84,10 @@ scan-shift:
 
 # Clock tree cells by role and hold cells by stage and endpoint kind
 CENSUS_DB ?= $(FLOW_DIR)/final.odb
-census_stages = $(foreach stage,cts global_route eco eco2 eco3,$(stage):$(abspath $(FLOW_DIR))/$(stage).odb)
+# Each hold cell is counted in the first of these stages whose database
+# holds it. Stages not built yet are left out, so a global-route database
+# can be counted before the route has run.
+census_stages = $(foreach stage,cts global_route eco eco2 eco3,$(if $(wildcard $(FLOW_DIR)/$(stage).odb),$(stage):$(abspath $(FLOW_DIR))/$(stage).odb))
 
 .PHONY: clock-census
 clock-census:
