@@ -115,15 +115,16 @@ set windows [lsort -real -decreasing -index 1 $windows]
 
 # Sets in each window
 # The share is 2.5% of the final standard-cell area with spares included,
-# rounded to whole sets. The clock tree, repair and hold buffers come later:
-# on E18 they took the cell area from 6,573 um2 here to 8,850 um2 (spares
-# aside), and sets sized for this stage's area fell to 1.90% of the final
-# area. The sets are therefore sized for 1.35 times this area, which keeps
-# the final share within 2 to 3% for growth between about 1.1 and 1.6 times.
+# rounded to whole sets. The clock tree, repair and hold buffers come later
+# and grow the cell area from this stage's: 1.35 times on E18 and E19, with
+# release 1.0's tree, and 1.12 times on E22 (6,575 to 7,344 um2, spares
+# aside), whose sets, sized for 1.35 times, came to 3.05%. The sets are
+# sized for 1.12 times this area, which keeps the final share within 2 to
+# 3% for growth between about 0.93 and 1.41 times.
 # Every window gets an equal number, and the rest go to the windows with the
 # most logic.
 set share 0.025
-set growth 1.35
+set growth 1.12
 set total_sets [expr {max([llength $windows], int(round($share / (1.0 - $share) * $growth * $cell_area / $set_area)))}]
 set per_window [expr {$total_sets / [llength $windows]}]
 set extra [expr {$total_sets % [llength $windows]}]
