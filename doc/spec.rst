@@ -656,8 +656,9 @@ sit in the scan chains, so A1 can use them without touching the tree. Spares
 are placed after a trial global placement with their inputs tied, and count
 towards utilization. The share is judged on the final layout, so the sets are
 sized for the final cell area. The clock tree, repair and hold buffers add
-about 35% to the cell area after the spares stage (E18), so the spares stage
-aims at 2.5% of 1.35 times its own area, about 3.3% when it runs. Once the
+about 12% to the cell area after the spares stage with release 1.1's tree
+(E22; 35% with release 1.0's), so the spares stage aims at 2.5% of 1.12
+times its own area, about 2.8% when it runs. Once the
 place stage has legalized them, spares are fixed, so later legalization
 cannot move them out of their windows.
 
