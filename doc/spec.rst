@@ -648,9 +648,12 @@ Spare cells
 
 Spare cells take 2 to 3% of the standard-cell area, and every 25 × 25 µm
 window of placed logic holds at least one set. A set is one cell of each
-common kind (INV, BUF, NAND2, NOR2, AND2, OR2, XOR2, AOI21, OAI21, AO22) and
-one spare scan flop on a ``clk`` leaf. Windows with ``pclk`` leaves also get a
-``pclk`` spare flop, and at least four ``pclk`` spares sit beside the status
+common kind (INV, BUF, NAND2, NOR2, AND2, OR2, XOR2, AOI21, OAI21, AO22), and
+the first set of each window also holds one spare scan flop on a ``clk``
+leaf. A spare flop on an ungated leaf is clocked every cycle, so a window
+gets no more than it needs: on E22, with a flop in every set, the 169
+spare flops took 0.22 mW at the workload. Windows with ``pclk`` leaves also
+get a ``pclk`` spare flop, and at least four ``pclk`` spares sit beside the status
 logic for the A1 flag. Spare flops hang on existing ungated clock leaves and
 sit in the scan chains, so A1 can use them without touching the tree. Spares
 are placed after a trial global placement with their inputs tied, and count

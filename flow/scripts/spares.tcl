@@ -20,8 +20,11 @@ foreach inst [$block getInsts] {
   }
 }
 
-# One set: a gate of each common kind, a scan flop, and the tie that holds
-# their inputs low
+# One set: a gate of each common kind and the tie that holds their inputs
+# low. The first set of each window also takes a scan flop, the only one
+# that the window needs. A spare flop on an ungated leaf is clocked every
+# cycle: on E22, with a flop in every set, the 169 spare flops took
+# 0.22 mW at the workload, 1.28 uW each.
 set set_gates {
   inv INVx1_ASAP7_75t_L
   buf BUFx2_ASAP7_75t_L
@@ -35,8 +38,9 @@ set set_gates {
   ao22 AO22x1_ASAP7_75t_L
 }
 set flop_master [$db findMaster SDFHx1_ASAP7_75t_L]
+set flop_area [expr {[$flop_master getWidth] * [$flop_master getHeight] / double($dbu * $dbu)}]
 set set_area 0.0
-foreach master_name [concat [dict values $set_gates] SDFHx1_ASAP7_75t_L TIELOx1_ASAP7_75t_L] {
+foreach master_name [concat [dict values $set_gates] TIELOx1_ASAP7_75t_L] {
   set master [$db findMaster $master_name]
   set set_area [expr {$set_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
 }
@@ -125,7 +129,8 @@ set windows [lsort -real -decreasing -index 1 $windows]
 # most logic.
 set share 0.025
 set growth 1.12
-set total_sets [expr {max([llength $windows], int(round($share / (1.0 - $share) * $growth * $cell_area / $set_area)))}]
+set spare_target [expr {$share / (1.0 - $share) * $growth * $cell_area}]
+set total_sets [expr {max([llength $windows], int(round(($spare_target - [llength $windows] * $flop_area) / $set_area)))}]
 set per_window [expr {$total_sets / [llength $windows]}]
 set extra [expr {$total_sets % [llength $windows]}]
 
@@ -266,7 +271,9 @@ foreach entry $windows {
       $gate setDoNotTouch 1
       lappend cells $gate
     }
-    lappend cells [make_spare_flop ${prefix}_flop $core_clock $tie_net]
+    if {$index == 0} {
+      lappend cells [make_spare_flop ${prefix}_flop $core_clock $tie_net]
+    }
     if {$has_apb && $index == 0} {
       lappend cells [make_spare_flop ${prefix}_apb_flop $apb_clock $tie_net]
       incr apb_spares
