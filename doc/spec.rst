@@ -927,11 +927,11 @@ anywhere ahead of the tracker must lower SLOTS.
 Spare share
 -----------
 
-A clk set of the kinds above in the smallest kit sizes is about 1.2 µm² (0.82
-µm² of gates and a 0.36 µm² ``SDFHx1``). On about 6,000 µm² of cells, 2 to 3%
-is 120 to 180 µm², or 100 to 150 sets. The placed logic covers about 20
-windows, so a window holds five to seven sets on average and every window
-at least one. These counts are recomputed from the placed design.
+A set of the gate kinds above in the smallest kit sizes, with its tie cell,
+is about 0.9 µm², and each window's spare ``SDFHx1`` adds 0.36 µm². The
+placed logic covers 32 windows, so the flops take about 12 µm². On the
+final 7,500 µm² of cells, 2.5% is about 190 µm², or about 170 gate sets,
+five or six a window. These counts are recomputed from the placed design.
 
 Threshold voltage
 -----------------

@@ -562,3 +562,113 @@ exactly (K2 ran the tree stage at 6 threads and the global route at 8).
    the floorplan at global route (``make tree-picture``). The upper passes
    are nets of one load that step towards the middle of the core, where the
    trunk from the north pin meets them.
+
+E22 went on to GDS. By the times its databases were written, at 12
+threads: synthesis 2 min, floorplan to placement 6 min, scan stitch 20 s,
+tree stage 6.5 min, global route 19.5 min, route 22 min, the three ECO
+rounds 7.5, 7 and 6.5 min and their routes 13.5, 10.5 and 9.5 min, GDS
+3 min, 1 h 54 min in all.
+
+.. code-block:: text
+
+   route    4 markers; ss setup WNS -13.3 ps, ff hold -3.4 ps (the route session's own timing,
+            which the first ECO round's fresh session repeated)
+   eco      0 clock drivers made stronger, 0 clock delay buffers, 91 slew buffers, 9 hold cells;
+            103 cells added, 172 nets rerouted; its route left 8 markers;
+            ss setup +10.7 ps, ff hold +2.9 ps
+   eco2     1 hold cell, 12 cells added, 35 nets rerouted; 1 marker; ss +10.9 ps, ff +4.5 ps
+   eco3     4 cells added, 9 nets rerouted; 0 markers; ss +10.9 ps, ff +4.5 ps
+   final    46,303 cells, 7,574.6 um2; 1,851 tree cells, 510.6 um2; 1,003 hold cells
+            (tree stage 992, global route 1, eco 9, eco2 1): 791 register data, 207 scan inputs
+
+``signoff run --only slack,clocks,power,placement,goals,electrical -j 10``
+on E22 (3b4b5ec, the run's own output folder), 23 min: slack, clocks,
+power, placement and electrical passed, and the goals that it could judge
+did, all but sequential power. The two bench goals need the bench, which
+this run left out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off's name)
+     - 1.0 (E19)
+     - E20
+     - E22
+     - Goal
+   * - ``clock_power_mw``
+     - 17.17
+     - 11.16
+     - 7.99
+     - at most 10.0
+   * - ``sequential_power_mw``
+     - 8.28
+     - 8.41
+     - 8.38
+     - at most 8.28
+   * - ``combinational_power_mw``
+     - 6.82
+     - 5.89
+     - 5.97
+     - at most 6.82
+   * - ``macro_power_mw``
+     - 74.05
+     - 74.05
+     - 74.05
+     - at most 74.05
+   * - ``power_mw``, and less the clock network
+     - 106.32, 89.15
+     - 99.51, 88.35
+     - 96.39, 88.39
+     - less the clock network at most 89.15
+   * - ``clock_latency_ns``
+     - 0.583
+     - 0.306
+     - 0.344
+     - at most 0.400
+   * - ``clock_skew_ns``
+     - 0.165
+     - 0.084
+     - 0.052
+     - at most 0.100
+   * - ``placed_cells``, ``cell_area_um2``
+     - 55,723, 9,080.8
+     - 46,550, 7,805.9
+     - 46,303, 7,574.6
+     - at most 51,500, 8,500
+   * - setup at SS, hold at FF
+     - +1.3 ps, +3.3 ps
+     - +14.2 ps, -4.3 ps
+     - +10.9 ps, +4.7 ps
+     - at least 0
+   * - clock pin slew at TT (``clock_slew_ps``)
+     - 27.7 ps
+     - 34.5 ps
+     - 36.9 ps
+     - at most 60 ps
+
+The own checks on E22's final database: clock-path transition at every
+tree pin 47.0 ps at SS and 34.9 ps at FF in both modes (limit 60 ps, 0
+over), utilization 49.0% at placement and 53.9% final, SLVT 7.02%, A1
+readiness pass, A1 slack 120.5 ps on the T2 advance and 2,559.2 ps on the
+STATUS read (limit 100 ps). The spares failed: 230.7 µm² is 3.05% of the
+final cell area, over 3%, because they were sized for 1.0's growth of 1.35
+times the spares stage's area and 1.1's cells grow 1.12 times.
+
+Sequential power is the group of the registers' internal power and the
+switching of their output nets. On the global-route estimate at SS with
+E20's workload activity, the registers' internal power is the same in 1.0's
+tree (B1) and 1.1's (E22a), 6.02 mW, and their output switching is 0.733
+against 0.828 mW: 1.0's 4,374 hold cells on scan inputs took the scan wire
+off the registers' outputs and into the combinational group (5.76 against
+4.34 mW on the same estimate), where 1.1's registers drive their scan wire
+themselves. Walking the chains by cluster moved the group by less than 1%.
+By sign-off's instance report on E22, the 169 spare flops (161 on ``clk``,
+129 of them in windows that already had one) took 0.22 mW, all of it internal
+power on clock pins that an ungated leaf toggles every cycle.
+
+Both fixes change the spares stage (edf10cd and 0cda71f): the sets are
+sized for 1.12 times the spares stage's area, and each window gets one
+spare ``clk`` flop with its first set (32 in all, with the 8 on ``pclk``)
+rather than one a set. E23, the flow from the spares stage with the first
+fix alone, was stopped in its global route for the second. E24 is the flow
+again from the spares stage with both.
