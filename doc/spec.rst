@@ -927,8 +927,8 @@ anywhere ahead of the tracker must lower SLOTS.
 Spare share
 -----------
 
-A set of the gate kinds above in the smallest kit sizes, with its tie cell,
-is about 0.9 µm², and each window's spare ``SDFHx1`` adds 0.36 µm². The
+A set of the gate kinds above in the kit sizes used, with its tie cell,
+is about 1.05 µm², and each window's spare ``SDFHx1`` adds 0.36 µm². The
 placed logic covers 32 windows, so the flops take about 12 µm². On the
 final 7,500 µm² of cells, 2.5% is about 190 µm², or about 170 gate sets,
 five or six a window. These counts are recomputed from the placed design.
