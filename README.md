@@ -20,27 +20,29 @@ The dense region in the middle of the band is the write tracker.
 
 **Main is not signed off.** It holds the work towards release 1.1, which
 rebuilds the `clk` tree and its hold repair for power and area on the same
-RTL, floorplan, outline and pins. The tree stage now builds the tree level
-by level from the leaves, clones every clock gate into the leaves it
-drives and no longer uses the builder, and the scan chains follow the
-leaves (specification, sections Clock tree and DFT). Run E20 of this flow
-went from an empty build folder to GDS in 1 h 53 min at 12 threads, with
-46,550 cells and 7,805.9 µm² (1.0: 55,723 and 9,080.8 µm²), 1,182 hold
-cells (1.0's rebuild B1: 7,372 to global route) and 2,002 tree cells
-(B1: 4,163 buffers and 257 gates). `signoff run --only timing,power` on E20
-passed setup at +14.2 ps at SS (1.0: +1.3 ps) and the clocks check, gave
-clock network power 11.16 mW (1.0: 17.17 mW, goal 10.0), sequential power
-8.41 mW (1.0 and goal: 8.28), total 99.51 mW (1.0: 106.32 mW), mean clock
-latency 0.306 ns (0.583 ns) and register skew 0.084 ns (0.165 ns), and
-failed hold at FF by 4.3 ps on 11 endpoints. The own clock-path transition
-check fails on 28 clock gate pins at up to 69.6 ps at SS. These four misses
-stand in `signoff/pending` with their figures. The tree stage has since
-bounded each driver's load, and run E21 with it reached global route
-(setup +30.1 ps at SS, hold +5.0 ps at FF, no overflow) and was stopped in
-the detailed route. E20's A1 stage, views and whole sign-off have not
-run, so release 1.1 is not made and its goals in
-`signoff/cupola_ssu.goals.toml` are open (`runs/tree_e20.rst`). The figures below are release 1.0's. To rebuild
-release 1.0, check out b68f279 and run `make signoff`.
+RTL, floorplan, outline and pins (specification, sections Clock tree and
+DFT; record `runs/tree_e20.rst`). The tree stage builds the tree level by
+level from the leaves, clones every clock gate into the leaves it drives,
+sizes each buffer and gate for its load, and hangs the leaves of one
+cluster on one driver, and the scan chains walk the clusters.
+
+Run E22 (3b4b5ec) went from an empty build folder to GDS in 1 h 54 min at
+12 threads. `signoff run --only slack,clocks,power,placement,goals,electrical`
+on it passed slack (setup +10.9 ps at SS, hold +4.7 ps at FF), clocks,
+power, placement and electrical, and gave clock network power 7.99 mW
+(1.0: 17.17 mW, goal at most 10.0), total power 96.39 mW (106.32 mW), mean
+clock latency 0.344 ns (0.583 ns, goal 0.400), register skew 0.052 ns
+(0.165 ns, goal 0.100), 46,303 cells (55,723) and 7,574.6 µm²
+(9,080.8 µm²). Two figures missed: sequential power 8.38 mW against 1.0's
+8.28 mW, in `signoff/pending` with its cause, and the spare share of 3.05%
+(own check, 2 to 3%). The spares stage now sizes the spares for 1.1's
+smaller growth and puts one clocked spare flop in each window rather than
+one in each set, which on E22's figures takes about 0.17 mW off the
+sequential group. Run E24 from the spares stage with both changes was
+under way at the end of this work, so neither is measured yet. The whole `make
+signoff`, the A1 stage on 1.1, the views of 1.1 and `signoff run --release`
+have not run, so release 1.1 is not made. The figures below are release
+1.0's. To rebuild release 1.0, check out b68f279 and run `make signoff`.
 
 **Release 1.0** is commit b68f279, with both steppings signed off. `make
 signoff` at c93591d, in a fresh checkout whose flow stages were all current
