@@ -674,6 +674,42 @@ the trend.
      -
      -
      -
+   * - E22
+     - 3b4b5ec
+     - 59
+     - release 1.1's flow from an empty build folder to GDS (stages to the scan stitch at f0cad4a), 12 threads; ``signoff run --only slack,clocks,power,placement,goals,electrical``
+     - +10.9 (sign-off, SS)
+     - 0
+     - +4.7 FF (sign-off)
+     - none
+     - 0 (router)
+     - 46,303
+     - 7,575
+     - 53.9%
+   * - E23
+     - edf10cd
+     - 59
+     - E22 from the spares stage with the spares sized for 1.1's growth; stopped in the global route for the next change
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - E24
+     - 0cda71f
+     - 59
+     - E22 from the spares stage with the spares sized for 1.1's growth and one spare flop a window; under way at the end of the job
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
 
 Records: ``first_synthesis.rst`` (P4 and S59, the slot count and the
 outline), ``spare_windows.rst`` (P4 and P5, spares in every window),
