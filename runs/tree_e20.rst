@@ -672,3 +672,13 @@ spare ``clk`` flop with its first set (32 in all, with the 8 on ``pclk``)
 rather than one a set. E23, the flow from the spares stage with the first
 fix alone, was stopped in its global route for the second. E24 is the flow
 again from the spares stage with both.
+
+The A1 stage ran once on E22's final database as a trial of its script on
+the new tree (``make a1`` with its own folders, 3 threads, outside
+``make signoff``): 1,779 unused spares, 47 nets routed, ``func`` setup
++8.2 ps at SS and hold +4.5 ps at FF, ``shift`` +757.9 ps and +9.1 ps. The
+A1 paths: T2 advance +8.2 ps (1.0's A1: +25.3 ps), STATUS read +2,488.2 ps,
+held flag +660.2 ps. ``make layer-compare`` between E22 and this A1 passed
+(16 base layers and 277,133 cells in 135 s). The held flag took a spare
+flop of a window's fifth set, which one flop a window no longer has, so
+A1 on E24 takes another.
