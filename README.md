@@ -39,9 +39,12 @@ clock latency 0.344 ns (0.583 ns, goal 0.400), register skew 0.052 ns
 smaller growth and puts one clocked spare flop in each window rather than
 one in each set, which on E22's figures takes about 0.17 mW off the
 sequential group. Run E24 from the spares stage with both changes was
-under way at the end of this work, so neither is measured yet. The whole `make
-signoff`, the A1 stage on 1.1, the views of 1.1 and `signoff run --release`
-have not run, so release 1.1 is not made. The figures below are release
+under way at the end of this work, so neither is measured yet. The A1
+stage, tried once on E22's final database, made the change with 47 nets
+and met every path (T2 advance +8.2 ps after the change), and its layer
+comparison with E22 was clean. The whole `make
+signoff`, A1's sign-off on 1.1, the views of 1.1 and `signoff run
+--release` have not run, so release 1.1 is not made. The figures below are release
 1.0's. To rebuild release 1.0, check out b68f279 and run `make signoff`.
 
 **Release 1.0** is commit b68f279, with both steppings signed off. `make
