@@ -401,8 +401,8 @@ The fix is in the tree stage (a pass bounds each driver's load by
 capacitance) and in the ECO's slew step (a buffer among the loads, not at
 the driver), and it needs a run from the tree stage.
 
-Open
-====
+Open after E20
+==============
 
 * Hold at FF and the clock-path transition above, both in
   ``signoff/pending``.
@@ -682,3 +682,25 @@ held flag +660.2 ps. ``make layer-compare`` between E22 and this A1 passed
 (16 base layers and 277,133 cells in 135 s). The held flag took a spare
 flop of a window's fifth set, which one flop a window no longer has, so
 A1 on E24 takes another.
+
+Open
+====
+
+* E24, the flow from the spares stage with both spare changes, was under
+  way (ECO rounds) at the end of this job. Its spare share and sequential
+  power are not measured.
+* Sequential power 8.38 mW on E22 against 8.28 mW, in ``signoff/pending``
+  with its cause.
+* The whole ``make signoff`` of both steppings on 1.1, A1's sign-off, the
+  views of 1.1 and their comparison with flat timing, and
+  ``signoff run --release`` have not run. The integration notes still give
+  1.0's insertion delays and output hold figures.
+* In OpenROAD sessions of the project's own, mode ``shift`` shows no path
+  into the scan inputs of registers behind clock gates, while sign-off's
+  shift timing counts about 20,500 endpoints (E20, not looked at again).
+* The route stage's own timing disagreed with a fresh session on E20's
+  SPEF (-20.3 against +14.4 ps); on E22 the first ECO round's fresh session
+  gave the route's own -13.3 ps. The cause was not found.
+* 1.0's final database was not rebuilt, so its sign-off power groups are
+  taken from release 1.0's sign-off. The comparison of the sequential group
+  rests on the global-route estimate of B1.
