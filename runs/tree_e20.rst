@@ -683,6 +683,19 @@ held flag +660.2 ps. ``make layer-compare`` between E22 and this A1 passed
 flop of a window's fifth set, which one flop a window no longer has, so
 A1 on E24 takes another.
 
+The views were built and checked once on E22's final database as well
+(``make views_build views-check`` with their own folders, 3 threads). The
+views with the sign-off derates compared with flat timing within the
+5 ps bar in every port group, in both modes at SS and FF (the largest
+difference 12.0 ps pessimistic, on the west outputs' setup in ``func`` at
+SS), and the 1,571 LEF pins matched the GDS. In ``shift`` every scan port
+was compared. The parent session read ``clk`` insertion delays of 231.0 to
+392.5 ps at SS and 134.6 to 225.8 ps at FF (1.0: 507.1 to 698.1 and 315.7
+to 442.1 ps), and at FF a parent register clocked at the parent's mean
+(180.2 ps) missed hold on ``st_valid`` by 11.8 ps and met it on
+``st_data[511]`` by 5.8 ps (1.0: -24.1 and -29.8 ps). These are E22's
+figures; the integration notes are to take E24's.
+
 Open
 ====
 
@@ -704,16 +717,3 @@ Open
 * 1.0's final database was not rebuilt, so its sign-off power groups are
   taken from release 1.0's sign-off. The comparison of the sequential group
   rests on the global-route estimate of B1.
-
-The views were built and checked once on E22's final database as well
-(``make views_build views-check`` with their own folders, 3 threads). The
-views with the sign-off derates compared with flat timing within the
-5 ps bar in every port group, in both modes at SS and FF (the largest
-difference 12.0 ps pessimistic, on the west outputs' setup in ``func`` at
-SS), and the 1,571 LEF pins matched the GDS. In ``shift`` every scan port
-was compared. The parent session read ``clk`` insertion delays of 231.0 to
-392.5 ps at SS and 134.6 to 225.8 ps at FF (1.0: 507.1 to 698.1 and 315.7
-to 442.1 ps), and at FF a parent register clocked at the parent's mean
-(180.2 ps) missed hold on ``st_valid`` by 11.8 ps and met it on
-``st_data[511]`` by 5.8 ps (1.0: -24.1 and -29.8 ps). These are E22's
-figures; the integration notes are to take E24's.
