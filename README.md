@@ -42,9 +42,11 @@ sequential group. Run E24 from the spares stage with both changes was
 under way at the end of this work, so neither is measured yet. The A1
 stage, tried once on E22's final database, made the change with 47 nets
 and met every path (T2 advance +8.2 ps after the change), and its layer
-comparison with E22 was clean. The whole `make
-signoff`, A1's sign-off on 1.1, the views of 1.1 and `signoff run
---release` have not run, so release 1.1 is not made. The figures below are release
+comparison with E22 was clean. The hand-off views, built once on E22 with
+the sign-off derates, matched flat timing within the 5 ps bar in every
+port group of both modes at SS and FF. The whole `make
+signoff`, A1's sign-off on 1.1 and `signoff run --release` have not
+run, so release 1.1 is not made. The figures below are release
 1.0's. To rebuild release 1.0, check out b68f279 and run `make signoff`.
 
 **Release 1.0** is commit b68f279, with both steppings signed off. `make
