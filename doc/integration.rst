@@ -207,11 +207,20 @@ A view holds every port of the block:
 
 In mode ``shift`` the views differ in three ways. ``scan_en`` is held at 1,
 ``rst_n`` and ``presetn`` have a hold arc as well, and most data pins have
-no arc, because every scan register takes its scan input. On the database
-of the comparison below only ``scan_in[4]``, ``scan_in[16]``,
-``scan_out[3]`` and ``scan_out[16]`` showed arcs and paths, in the views and
-flat alike, although every chain is stitched from its ``scan_in`` buffer.
-Why the other scan pins show none has not been found yet.
+no arc, because every scan register takes its scan input.
+
+The kit's clock gate cells carry two conditional fall arcs from ``CLK`` to
+``GCLK`` beside one unconditional arc, which is the only one with a rise.
+With ``SE`` held at 1, OpenSTA evaluates the condition ``(ENA) + (!ENA *
+SE)`` to 1 and then disables the unconditional arc, so every register
+behind a clock gate sees no rising clock and its scan input is not timed.
+The library copies of the views therefore drop that condition, and the
+flat reference of ``make views-check`` reads copies without derates made
+the same way. On E22's final database this brought the setup endpoints of
+mode ``shift`` at SS from 3,798 (1,179 scan inputs) to 21,170 (9,292), the
+count that sign-off reports, and left mode ``func`` at 21,136. The flow's
+own stages still read the kit's libraries, so their timing of mode
+``shift`` leaves these paths out. Sign-off times them.
 
 The platform's extraction rules hold a single process corner, so the SS and
 FF parasitics are the same and the two SPEF files differ only in name. The
@@ -563,11 +572,12 @@ specification, section DFT. The A1 spare flops that come into use stay in
 their chains, so A1's chains come from its own chain report.
 
 Outside shift the parent must hold ``scan_in`` steady, as it holds
-``scan_en`` at 0. The Liberty views are of mode ``func`` only, where both
-are held constant and have no arcs, while ``scan_out`` keeps the arcs of the
-last flop of each chain. The view does not carry the false path to
-``scan_out`` in ``func``, so the parent must declare it. A view of mode
-``shift`` is not written.
+``scan_en`` at 0. In the views of mode ``func`` both are held constant and
+have no arcs, while ``scan_out`` keeps the arcs of the last flop of each
+chain. The view does not carry the false path to ``scan_out`` in ``func``,
+so the parent must declare it. The views of mode ``shift`` give every
+``scan_in`` pin a setup and hold arc and every ``scan_out`` pin its clock to
+output arc, for timing the chains from the parent's test logic.
 
 Register files
 ==============

@@ -116,7 +116,7 @@ $(VIEWS_DIR)/work/derates.txt: $(foreach mode,$(views_modes),$(VIEWS_DIR)/work/$
 	done
 	cp $< $@
 
-# Early and late libraries of a corner, in folders such as work/libs_ss_early
+# Libraries of a corner, early, late and without derates (work/libs_ss_early)
 views_side_libs = $(addprefix $(views_work)/work/libs_$(1)_$(2)/,$(notdir $(views_libs_$(1))))
 
 $(VIEWS_DIR)/work/libs_%.stamp: $(VIEWS_DIR)/work/derates.txt flow/scripts/views_derate.py
@@ -192,7 +192,9 @@ $(VIEWS_DIR)/eco/%.patch: eco/%.patch | views_input
 # They read the views as they stand in VIEWS_DIR and build none of them. A
 # missing view fails its check. The comparison times the routed database
 # flat again, with the flat copy of each mode's constraints, and then each
-# mode's view in a top that has every pin of the block on a port.
+# mode's view in a top that has every pin of the block on a port. The flat
+# session reads the library copies without derates, in which the clock gates
+# pass the rising clock with scan_en held at 1, as in the views' copies.
 PARENT_VERILOG = flow/views_parent.v
 
 .PHONY: views-check views-check-a1
@@ -200,7 +202,8 @@ PARENT_VERILOG = flow/views_parent.v
 views_check_env = VIEWS_DIR=$(views_work) VIEWS_THREADS=$(VIEWS_THREADS) PLATFORM_DIR=$(platform_dir)
 views_check_openroad = $(OPENROAD) -no_init -exit -threads $(VIEWS_THREADS)
 
-views-check: $(foreach mode,$(views_modes),$(VIEWS_DIR)/work/$(mode)_flat.sdc)
+views-check: $(foreach mode,$(views_modes),$(VIEWS_DIR)/work/$(mode)_flat.sdc) \
+		$(foreach corner,$(views_corners),$(VIEWS_DIR)/work/libs_$(corner)_none.stamp)
 	@mkdir -p $(VIEWS_DIR)/logs
 	@status=0; \
 	for corner in $(views_corners); do \
@@ -212,7 +215,7 @@ views-check: $(foreach mode,$(views_modes),$(VIEWS_DIR)/work/$(mode)_flat.sdc)
 	  else \
 	    tail -20 $(views_work)/logs/parent_$$corner.log; status=1; \
 	  fi; \
-	  if [ $$corner = ss ]; then libs='$(views_libs_ss)'; else libs='$(views_libs_ff)'; fi; \
+	  if [ $$corner = ss ]; then libs='$(call views_side_libs,ss,none)'; else libs='$(call views_side_libs,ff,none)'; fi; \
 	  for mode in $(views_modes); do \
 	    echo "== views-check $(VIEWS_STEPPING) $$mode $$corner against flat"; \
 	    flat=$(views_work)/logs/flat_$${mode}_$$corner; \

@@ -15,9 +15,19 @@ import sys
 group_open = re.compile(r'^\s*(\w+)\s*\(([^)]*)\)\s*\{')
 number = re.compile(r'-?(?:\d+\.?\d*|\.\d+)(?:[eE][-+]?\d+)?')
 quoted = re.compile(r'"([^"]*)"')
+arc_type = re.compile(r'^\s*timing_type\s*:\s*(\w+)')
+# With scan_en held at 1, OpenSTA evaluates this condition of the clock gates'
+# CLK to GCLK fall arc to 1 and so disables the unconditional arc beside it,
+# the only one that carries the rise. Registers behind a clock gate then see
+# no rising clock in shift. The copies drop the condition, as the sign-off
+# libraries do.
+gate_open = re.compile(r'^\s*when\s*:\s*"\(ENA\) \+ \(!ENA \* SE\)"\s*;')
 
 
 def read_derates(name, side):
+    # Copies without derates, for the flat reference of views-check
+    if side == 'none':
+        return {'*': 1.0}, 1.0
     cells = {}
     nets = None
     with open(name) as table:
@@ -63,9 +73,12 @@ def copy_liberty(cells, source_name, copy_name):
     depth = 0
     cell_depth = None
     table_depth = None
+    timing_depth = None
+    timing_type = None
     in_values = False
     factor = cells['*']
     tables = 0
+    dropped = 0
     scaled = {}
     with open_text(source_name, 'r') as source, open_text(copy_name, 'w') as copy:
         for line in source:
@@ -79,15 +92,28 @@ def copy_liberty(cells, source_name, copy_name):
                     table_depth = depth
                     tables += 1
                     scaled[factor] = scaled.get(factor, 0) + 1
+                elif kind == 'timing' and timing_depth is None:
+                    timing_depth = depth
+                    timing_type = None
+            if timing_depth is not None:
+                typed = arc_type.match(line)
+                if typed:
+                    timing_type = typed.group(1)
+                elif timing_type == 'combinational_fall' and gate_open.match(line):
+                    line = ''
+                    dropped += 1
             if table_depth is not None and re.match(r'^\s*values\s*\(', line):
                 in_values = True
             if in_values:
-                line = scale_values(line, factor)
+                if factor != 1:
+                    line = scale_values(line, factor)
                 # The values end at the closing parenthesis, with or without
                 # a semicolon (the register files have none).
                 if ')' in quoted.sub('', line.split('values', 1)[-1]):
                     in_values = False
             depth += line.count('{') - line.count('}')
+            if timing_depth is not None and depth <= timing_depth:
+                timing_depth = None
             if table_depth is not None and depth <= table_depth:
                 table_depth = None
                 in_values = False
@@ -98,7 +124,7 @@ def copy_liberty(cells, source_name, copy_name):
     if depth != 0 or tables == 0 or in_values:
         sys.exit(f'{source_name}: {tables} delay tables read, braces off by {depth}')
     counts = ', '.join(f'{count} by {factor}' for factor, count in sorted(scaled.items()))
-    print(f'{copy_name}: delay tables scaled {counts}')
+    print(f'{copy_name}: delay tables scaled {counts}, {dropped} clock gate conditions dropped')
 
 
 def copy_spef(factor, source_name, copy_name):
@@ -124,12 +150,12 @@ def copy_spef(factor, source_name, copy_name):
 
 
 usage = """usage:
-  views_derate.py liberty DERATES early|late FOLDER LIBRARY...
+  views_derate.py liberty DERATES early|late|none FOLDER LIBRARY...
   views_derate.py spef DERATES early|late SOURCE COPY"""
 
 
 def main():
-    if len(sys.argv) < 5 or sys.argv[1] not in ('liberty', 'spef') or sys.argv[3] not in ('early', 'late'):
+    if len(sys.argv) < 5 or sys.argv[1] not in ('liberty', 'spef') or sys.argv[3] not in ('early', 'late', 'none'):
         sys.exit(usage)
     kind, derate_name, side = sys.argv[1:4]
     cells, nets = read_derates(derate_name, side)
