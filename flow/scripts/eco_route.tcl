@@ -1,20 +1,34 @@
 # Detailed route of an ECO round, fill and the final views
 # The second round (eco2_route) names its ECO stage before it sources this.
+if {[info exists ::env(ECO_ROUTE_STAGE)]} {
+  set eco_stage $::env(ECO_ROUTE_STAGE)
+}
 if {![info exists eco_stage]} {
   set eco_stage eco
 }
 
-source [file join [file dirname [info script]] load.tcl]
-source [file join [file dirname [info script]] corners.tcl]
-read_stage_corners $eco_stage
+# A retry runs this script again in a new session on the saved database.
+set script_dir [file dirname [file normalize [info script]]]
+set attempt 1
+set stage_db $eco_stage
+if {[info exists ::env(ECO_ROUTE_ATTEMPT)]} {
+  set attempt $::env(ECO_ROUTE_ATTEMPT)
+  set stage_db objects/${eco_stage}_route_retry
+}
+
+source [file join $script_dir load.tcl]
+source [file join $script_dir corners.tcl]
+read_stage_corners $stage_db
 read_constraints_propagated
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 # The router routes the nets that kept their guides and keeps every other
 # wire. It can stop with DRT-1231 on a pin beside a new cell that no old
 # wire can reach (R5: an SE pin on a branch of scan_en). Such a net loses
-# its wires, gets its guides back from the ECO stage and the route runs
-# again.
+# its wires and gets its guides back from the ECO stage. The route then
+# starts again in a new session, because a second detailed_route in the
+# same session does not start clean (E24: 1,899 markers left where one
+# call had left 8 on E22, and 9,186 after the next round's first pass).
 set block [ord::get_db_block]
 set saved_guides [dict create]
 set guide_file [open $::env(FLOW_DIR)/objects/${eco_stage}_guides.txt]
@@ -38,19 +52,17 @@ foreach net [$block getNets] {
 }
 
 file mkdir $::env(FLOW_DIR)/reports $::env(FLOW_DIR)/logs
-set routed 0
-for {set attempt 1} {$attempt <= 6 && !$routed} {incr attempt} {
-  set log $::env(FLOW_DIR)/logs/${eco_stage}_route_attempt$attempt.log
-  # tee runs its command without substitution, so the command is built here.
-  set route [list detailed_route -output_drc $::env(FLOW_DIR)/reports/${eco_stage}_drc.rpt \
-    -droute_end_iter 7 -verbose 1]
-  if {![catch {tee -file $log $route} message]} {
-    set routed 1
-    break
-  }
+set log $::env(FLOW_DIR)/logs/${eco_stage}_route_attempt$attempt.log
+# tee runs its command without substitution, so the command is built here.
+set route [list detailed_route -output_drc $::env(FLOW_DIR)/reports/${eco_stage}_drc.rpt \
+  -droute_end_iter 7 -verbose 1]
+if {[catch {tee -file $log $route} message]} {
   set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [exec cat $log]]
   if {![llength $pins]} {
     error "detailed route failed: $message"
+  }
+  if {$attempt >= 6} {
+    error "detailed route stopped on pins without access in $attempt attempts"
   }
   set nets [dict create]
   foreach {match pin} $pins {
@@ -79,9 +91,12 @@ for {set attempt 1} {$attempt <= 6 && !$routed} {incr attempt} {
     }
     puts "ECO route: [$net getName] routed again for $pin"
   }
-}
-if {!$routed} {
-  error "detailed route stopped on pins without access in every attempt"
+  write_db $::env(FLOW_DIR)/objects/${eco_stage}_route_retry.odb
+  set retry [list env ECO_ROUTE_STAGE=$eco_stage ECO_ROUTE_ATTEMPT=[expr {$attempt + 1}] \
+    openroad -no_init -exit -threads $::env(NUM_CORES) [file join $script_dir eco_route.tcl]]
+  puts "ECO route: attempt [expr {$attempt + 1}] in a new session"
+  exec {*}$retry >@ stdout 2>@ stderr
+  exit
 }
 
 # Open nets
