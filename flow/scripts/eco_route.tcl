@@ -54,9 +54,24 @@ foreach net [$block getNets] {
 file mkdir $::env(FLOW_DIR)/reports $::env(FLOW_DIR)/logs
 set log $::env(FLOW_DIR)/logs/${eco_stage}_route_attempt$attempt.log
 # tee runs its command without substitution, so the command is built here.
-set route [list detailed_route -output_drc $::env(FLOW_DIR)/reports/${eco_stage}_drc.rpt \
-  -droute_end_iter 7 -verbose 1]
-if {[catch {tee -file $log $route} message]} {
+set drc_report $::env(FLOW_DIR)/reports/${eco_stage}_drc.rpt
+set route [list detailed_route -output_drc $drc_report -droute_end_iter 7 -verbose 1]
+
+# A round that changed no net leaves no guides, and the router stops on an
+# empty guide set (DRT-0626, E24's third round), so its route is skipped.
+# Its marker report is left empty, since every signal net in the markers of
+# the round before would have been given guides.
+set guided 0
+foreach net [$block getNets] {
+  if {[llength [$net getGuides]]} {
+    incr guided
+  }
+}
+file delete $drc_report
+if {!$guided} {
+  puts "ECO route: no net has guides, the route is skipped"
+  close [open $drc_report w]
+} elseif {[catch {tee -file $log $route} message]} {
   set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [exec cat $log]]
   if {![llength $pins]} {
     error "detailed route failed: $message"
