@@ -1,0 +1,74 @@
+=====================================================
+E24 and S2: the flow and sign-off of release 1.1
+=====================================================
+
+E24 is the flow of release 1.1 from an empty build folder, at 12 threads,
+made in parts whose stamps matched at each hand-over. The stages up to the
+scan swap were built for E22 at f0cad4a, the spares stage to the first ECO
+round at 0cda71f, and the first ECO round's route onwards at 34d6dbb,
+after two faults of the ECO route stage had been fixed (below). Nothing
+upstream of a stage changed at a hand-over, so each stage's result is the
+one that the release commit gives.
+
+The flow
+========
+
+.. code-block:: text
+
+   spares        169 gate sets and 40 spare flops (32 on clk, 8 on pclk), 192.0 um2, 2.84% at the stage
+   cts           952 hold cells; ss setup WNS +5.8 ps, ff hold WNS +10.0 ps
+   groute        no overflow, 608.5 mm; ss setup WNS +30.0 ps, ff hold WNS +7.4 ps
+   route         3 markers; ss setup WNS -11.0 ps (TNS -28.8 ps), ff hold -0.5 ps
+   eco           71 slew buffers; 83 cells added; ss +3.7 ps, ff +3.5 ps before its route
+
+The first ECO route
+===================
+
+The first ECO round's route stopped in its pin access, as R5's once did, on
+a scan input's enable pin whose net kept its old wire:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_drain.st_data\[379\]$_SDFF_PP0_/SE does not have access point
+   ECO route: net9956 routed again for u_drain.st_data\[379\]$_SDFF_PP0_/SE
+
+The stage then took the wire off that net (a branch of ``scan_en`` with 35
+pins), gave it its guides back and called the router again in the same
+session. The second call began with 4,187 markers and stopped at 1,899
+after its seven passes, most of them shorts between the round's new nets
+and kept wires, spread over the whole band. E22's first ECO route, one call
+on a round of the same size, had begun at 2,644 and ended at 8. The second
+round's route stopped on the same pin, and its second call began at 19,607
+markers and stood at 9,186 after two passes, so the run was stopped there.
+Nothing near the pin had moved between the route stage and the ECO round.
+
+The retry now runs in a new session (a4fbf04). The stage writes the
+database with the net reset, and starts itself again on it in another
+OpenROAD process. On E24 that session began at 2,292 markers and ended
+at 4:
+
+.. code-block:: text
+
+   ECO route: attempt 2 in a new session
+   [INFO DRT-0199]   Number of violations = 2292.
+   ...
+   [INFO DRT-0199]   Number of violations = 4.
+
+The cause inside the router was not looked for. Two calls in one session
+after a failed pin access are what the stage no longer makes.
+
+With the retry fixed, the second round added 6 cells and routed 17 nets to
+0 markers, and the third round found nothing to change. Its route then
+stopped, because a round without a changed net leaves the router no guides:
+
+.. code-block:: text
+
+   ECO: 0 cells added, 0 nets rerouted
+   [INFO DRT-0157] Number of guides:     0
+   [ERROR DRT-0626] Guide loading failed.
+
+E22's and E19's third rounds had each changed a few cells, so the case had
+not come up. A round without guides now skips the router and keeps the
+previous round's wires (34d6dbb). Both fixes are in the ECO route stage,
+which every ECO round's route sources, so E24 ran again from the first
+ECO round's route.
