@@ -93,6 +93,21 @@ proc input_nets {inst} {
   return $nets
 }
 
+# Net ahead of any buffers that timing repair put on it
+proc unbuffered {net} {
+  while {1} {
+    set iterm [driver $net]
+    if {$iterm eq ""} {
+      return $net
+    }
+    set inst [$iterm getInst]
+    if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      return $net
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+}
+
 # Registers in the fan-in of a net, a few gates deep
 proc cone_registers {net depth} {
   set found {}
@@ -446,10 +461,13 @@ set advance_driver [[driver $advance_old] getInst]
 if {![string match OR3* [[$advance_driver getMaster] getName]]} {
   error "T2 advance anchor is driven by [[$advance_driver getMaster] getName], expected OR3"
 }
+# On E24 the tree stage's setup repair put two buffers between t1_valid's
+# QN and the OR3, so each input is compared ahead of its buffers.
 set t1_valid_low [register_output u_write_tracker.t1_valid]
+set advance_sources [lmap net [input_nets $advance_driver] {unbuffered $net}]
 set merge_hit {}
 foreach net [input_nets $advance_driver] {
-  if {$net eq $t1_valid_low} continue
+  if {[unbuffered $net] eq $t1_valid_low} continue
   set sources [cone_registers $net 3]
   if {[lsearch -glob $sources u_write_tracker.free_count*] >= 0} continue
   if {$merge_hit ne ""} {
@@ -457,7 +475,7 @@ foreach net [input_nets $advance_driver] {
   }
   set merge_hit $net
 }
-if {$merge_hit eq "" || [lsearch [input_nets $advance_driver] $t1_valid_low] < 0} {
+if {$merge_hit eq "" || [lsearch $advance_sources $t1_valid_low] < 0} {
   error "T2 advance anchor inputs not recognised"
 }
 
