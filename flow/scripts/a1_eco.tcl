@@ -151,9 +151,22 @@ proc port_source {name} {
 }
 
 # Nets that the router takes up and routes again
+# Each net's pins are kept as they were when it was first touched, so that
+# a net whose pins come back to the same set keeps its wire.
 set touched [dict create]
+set touched_pins [dict create]
+proc net_pins {net} {
+  set pins [lmap bterm [$net getBTerms] {$bterm getName}]
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  return [lsort $pins]
+}
 proc touch {net} {
   if {$net ne "NULL" && ![$net isSpecial]} {
+    if {![dict exists $::touched_pins $net]} {
+      dict set ::touched_pins $net [net_pins $net]
+    }
     dict set ::touched [$net getName] $net
   }
 }
@@ -167,18 +180,18 @@ proc move_pin {iterm net} {
   set kept [$inst isDoNotTouch]
   $inst setDoNotTouch 0
   set old [$iterm getNet]
+  touch $old
+  touch $net
   if {$old ne "NULL"} {
     set old_kept [$old isDoNotTouch]
     $old setDoNotTouch 0
     $iterm disconnect
     $old setDoNotTouch $old_kept
-    touch $old
   }
   set net_kept [$net isDoNotTouch]
   $net setDoNotTouch 0
   $iterm connect $net
   $net setDoNotTouch $net_kept
-  touch $net
   $inst setDoNotTouch $kept
 }
 
@@ -615,6 +628,17 @@ foreach entry $record {
 }
 close $record_file
 puts [exec cat $reports/a1_spares.txt]
+
+# Nets back on their own pins keep their wires (E24: the first
+# synchronizer stage's scan input net, which its second stage, next in the
+# chain, joined and left again), since the incremental route gives them no
+# guides.
+dict for {name net} $touched {
+  if {[net_pins $net] eq [dict get $touched_pins $net]} {
+    dict unset touched $name
+    puts "A1: $name has its own pins again and keeps its wire"
+  }
+}
 
 # Touched nets lose their wires before the incremental route ends, as in
 # the first ECO round (E10, E15).
