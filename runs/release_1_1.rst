@@ -72,3 +72,63 @@ not come up. A round without guides now skips the router and keeps the
 previous round's wires (34d6dbb). Both fixes are in the ECO route stage,
 which every ECO round's route sources, so E24 ran again from the first
 ECO round's route.
+
+.. figure:: e24_clock_tree.png
+
+   E24's ``clk`` tree (red trunk, orange upper passes, blue lower levels,
+   green leaf nets) and ``pclk`` tree (purple) over the floorplan at global
+   route (``make tree-picture``).
+
+The A1 stage on E24
+===================
+
+``make a1`` on E24's final database, in ``make signoff`` at ca8f88a,
+stopped before it changed anything:
+
+.. code-block:: text
+
+   Error: a1_eco.tcl, 459 two inputs of _67137_ could be the merge hit
+
+The stage finds the T2 advance anchor's OR3 and tells its three inputs
+apart: the one on ``t1_valid``'s QN, the one whose fan-in reaches the free
+count, and the merge hit. On E24 the tree stage's setup repair had put two
+buffers (``rebuffer10381``, ``rebuffer10380``) between ``t1_valid``'s QN and
+the OR3, so the first input no longer matched the register's net and was
+counted as a second merge hit. The inputs are now compared ahead of any
+buffers (8971fe5).
+
+The next try stopped at the incremental global route:
+
+.. code-block:: text
+
+   Error: a1_eco.tcl, 635 _05269_ is to be routed and has no guides
+
+``_05269_`` is the scan input net of the first synchronizer stage of the
+held flag (``spare_5_3_0_apb_flop``). On 1.1's chains the second stage's
+spare flop follows the first in chain 16, so when the first stage leaves
+its place in the chain, the second joins its scan input net, and then
+leaves it again for the first stage's QN. The net ended on its own pins,
+the stage had taken its wire up as a changed net, and the global route,
+seeing no change, gave it no guides. The stage now keeps the wire of a
+net whose pins are the same set as before (074ed30).
+
+With both fixes, ``make signoff-a1`` at 074ed30 (12 threads for the
+stage):
+
+.. code-block:: text
+
+   A1: 1730 unused spare cells
+   A1: _05269_ has its own pins again and keeps its wire
+   A1: 46 nets to route
+   route    109 markers after the first pass, 0 after the last
+   func SS  T2 advance +87.5 ps, STATUS read +2,478.5 ps, held flag +664.7 ps
+   shift    SS setup +749.8 ps, FF hold +9.5 ps
+   scan     17 chains as in A0, 560 or 561 flops on clk and 194 on pclk
+
+It used 16 spare gates and 3 spare flops, as on E19 and E22. ``make
+layer-compare`` between E24 and this A1 passed: 16 base layers and 278,382
+placed cells equal, in 90 s. The picture below shows the wiring that A1
+added (red) and took up (blue) in the 123 × 30 µm window around the
+change, 1,402 shapes added and 546 taken up on M1 to M7.
+
+.. image:: a1_changes_e24.png
