@@ -151,22 +151,9 @@ proc port_source {name} {
 }
 
 # Nets that the router takes up and routes again
-# Each net's pins are kept as they were when it was first touched, so that
-# a net whose pins come back to the same set keeps its wire.
 set touched [dict create]
-set touched_pins [dict create]
-proc net_pins {net} {
-  set pins [lmap bterm [$net getBTerms] {$bterm getName}]
-  foreach iterm [$net getITerms] {
-    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  }
-  return [lsort $pins]
-}
 proc touch {net} {
   if {$net ne "NULL" && ![$net isSpecial]} {
-    if {![dict exists $::touched_pins $net]} {
-      dict set ::touched_pins $net [net_pins $net]
-    }
     dict set ::touched [$net getName] $net
   }
 }
@@ -180,18 +167,18 @@ proc move_pin {iterm net} {
   set kept [$inst isDoNotTouch]
   $inst setDoNotTouch 0
   set old [$iterm getNet]
-  touch $old
-  touch $net
   if {$old ne "NULL"} {
     set old_kept [$old isDoNotTouch]
     $old setDoNotTouch 0
     $iterm disconnect
     $old setDoNotTouch $old_kept
+    touch $old
   }
   set net_kept [$net isDoNotTouch]
   $net setDoNotTouch 0
   $iterm connect $net
   $net setDoNotTouch $net_kept
+  touch $net
   $inst setDoNotTouch $kept
 }
 
@@ -573,15 +560,26 @@ move_pin [$stage1 findITerm D] $flag_true
 # stage may feed its second stage alone, so it leaves its place in the
 # chain (its successors move to the net on its SI) and goes in again just
 # ahead of the second stage, as A0's sync_bit pairs are stitched. Every
-# other flop keeps its place.
-set chain_in [[$stage1 findITerm SI] getNet]
+# other flop keeps its place. Where the second stage already follows the
+# first alone (E24, chain 16), the chain stays as it is. Moving the pins
+# there left the first stage's SI net on its own pins, and the incremental
+# route gave it no guides.
+set successors {}
 foreach iterm [$stage1_low getITerms] {
   if {[$iterm isInputSignal]} {
-    move_pin $iterm $chain_in
+    lappend successors "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
   }
 }
-move_pin [$stage1 findITerm SI] [[$stage2 findITerm SI] getNet]
-move_pin [$stage2 findITerm SI] $stage1_low
+if {$successors ne [list "[$stage2 getName]/SI"]} {
+  set chain_in [[$stage1 findITerm SI] getNet]
+  foreach iterm [$stage1_low getITerms] {
+    if {[$iterm isInputSignal]} {
+      move_pin $iterm $chain_in
+    }
+  }
+  move_pin [$stage1 findITerm SI] [[$stage2 findITerm SI] getNet]
+  move_pin [$stage2 findITerm SI] $stage1_low
+}
 
 set stage1_true [spare_gate INVx* u_apb_regs.u_held_flag_sync.stage1 [list A $stage1_low] [list $stage1]]
 move_pin [$stage2 findITerm D] $stage1_true
@@ -628,17 +626,6 @@ foreach entry $record {
 }
 close $record_file
 puts [exec cat $reports/a1_spares.txt]
-
-# Nets back on their own pins keep their wires (E24: the first
-# synchronizer stage's scan input net, which its second stage, next in the
-# chain, joined and left again), since the incremental route gives them no
-# guides.
-dict for {name net} $touched {
-  if {[net_pins $net] eq [dict get $touched_pins $net]} {
-    dict unset touched $name
-    puts "A1: $name has its own pins again and keeps its wire"
-  }
-}
 
 # Touched nets lose their wires before the incremental route ends, as in
 # the first ECO round (E10, E15).
@@ -742,6 +729,21 @@ if {$markers > 0} {
 check_placement -verbose
 if {[cell_states] ne $before} {
   error "cells changed during routing"
+}
+
+# Open nets
+# A signal net with two pins or more and no wire stops the stage, as in
+# the ECO rounds.
+set open_nets {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  if {[$net getWire] eq "NULL"} {
+    lappend open_nets [$net getName]
+  }
+}
+if {[llength $open_nets]} {
+  error "[llength $open_nets] nets without wires after the route: [lrange $open_nets 0 9]"
 }
 
 # Final views
