@@ -105,30 +105,45 @@ The next try stopped at the incremental global route:
 
 ``_05269_`` is the scan input net of the first synchronizer stage of the
 held flag (``spare_5_3_0_apb_flop``). On 1.1's chains the second stage's
-spare flop follows the first in chain 16, so when the first stage leaves
-its place in the chain, the second joins its scan input net, and then
-leaves it again for the first stage's QN. The net ended on its own pins,
-the stage had taken its wire up as a changed net, and the global route,
-seeing no change, gave it no guides. The stage now keeps the wire of a
-net whose pins are the same set as before (074ed30).
+spare flop already follows the first in chain 16. The stage moves the
+first stage out of its chain place and in again ahead of the second, so
+the second joined the first stage's scan input net and then left it again
+for the first stage's QN. The net ended on its own pins, its wire had been
+taken up with the pin moves, and the global route, seeing no change, gave
+it no guides.
 
-With both fixes, ``make signoff-a1`` at 074ed30 (12 threads for the
-stage):
+The first fix kept the wire of a net whose pins came back to the same set
+(074ed30). The A1 stage then routed to 0 markers, but A1's sign-off found
+the net open, because the pin moves had already taken its wire:
+
+.. code-block:: text
+
+   FAIL  lvs          6 of 7 items passed, 236 s
+         fail opens: 1 of 45972 nets open: _05269_ (u_apb_regs.g_status_sync[0].u_status_sync.data_out$_DFF_P_/QN
+         on M1 at 143.057 91.026 um does not reach _41012_/A)
+
+That run was stopped. The stage now leaves the chain as it is when the
+second stage already follows the first alone, and it stops when a signal
+net is left without a wire after its route (30a025f), as the ECO rounds
+do. On the A1 database of 074ed30 that check stops with
+``1 nets without wires after the route: _05269_``.
+
+``make signoff-a1`` at 30a025f then ran the stage again (12 threads):
 
 .. code-block:: text
 
    A1: 1730 unused spare cells
-   A1: _05269_ has its own pins again and keeps its wire
    A1: 46 nets to route
-   route    109 markers after the first pass, 0 after the last
-   func SS  T2 advance +87.5 ps, STATUS read +2,478.5 ps, held flag +664.7 ps
-   shift    SS setup +749.8 ps, FF hold +9.5 ps
+   route    107 markers after the first pass, 0 after the last; no net without a wire
+   func SS  T2 advance +87.5 ps, STATUS read +2,478.6 ps, held flag +664.7 ps
+   shift    SS setup +749.7 ps, FF hold +9.5 ps
    scan     17 chains as in A0, 560 or 561 flops on clk and 194 on pclk
 
-It used 16 spare gates and 3 spare flops, as on E19 and E22. ``make
+It used 16 spare gates and 3 spare flops, as on E19 and E22. The T2
+advance keeps more slack than on E19 (+25.3 ps) and E22 (+8.2 ps). ``make
 layer-compare`` between E24 and this A1 passed: 16 base layers and 278,382
-placed cells equal, in 90 s. The picture below shows the wiring that A1
-added (red) and took up (blue) in the 123 × 30 µm window around the
-change, 1,402 shapes added and 546 taken up on M1 to M7.
+placed cells equal, in 96 s. The picture shows the wiring that A1 added
+(red) and took up (blue) in the 123 × 47 µm window around the change,
+1,400 shapes added and 527 taken up on M1 to M7.
 
 .. image:: a1_changes_e24.png
