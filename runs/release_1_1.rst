@@ -19,7 +19,11 @@ The flow
    cts           952 hold cells; ss setup WNS +5.8 ps, ff hold WNS +10.0 ps
    groute        no overflow, 608.5 mm; ss setup WNS +30.0 ps, ff hold WNS +7.4 ps
    route         3 markers; ss setup WNS -11.0 ps (TNS -28.8 ps), ff hold -0.5 ps
-   eco           71 slew buffers; 83 cells added; ss +3.7 ps, ff +3.5 ps before its route
+   eco           71 slew buffers; 83 cells added; ss +3.7 ps, ff +3.5 ps before its route;
+                 4 markers after its route (in a new session, below)
+   eco2          6 cells added, 17 nets rerouted; 0 markers
+   eco3          nothing to change; route skipped
+   final         46,188 cells, 7,534.3 um2; flow timing ss +3.7 ps, ff hold +3.7 ps
 
 The first ECO route
 ===================
@@ -147,3 +151,114 @@ placed cells equal, in 96 s. The picture shows the wiring that A1 added
 1,400 shapes added and 527 taken up on M1 to M7.
 
 .. image:: a1_changes_e24.png
+
+A0's sign-off on E24
+====================
+
+``make signoff`` at ca8f88a (``SIGNOFF_JOBS=8``), on the E24 flow with
+every stage current, ran A0's sign-off and own checks from 14:22 to 15:48.
+Its A1 part stopped in the A1 stage (above), and A1 was signed off apart
+at 30a025f. A0's verdict:
+
+.. code-block:: text
+
+   FAIL  goals        11 of 12 items passed, 0 s
+           fail macro_power_mw: 74.069 (at most 74.05)
+   SIGNOFF FAIL cupola_ssu (not signed off): 27 passed; failed: goals; not applicable: frozen,
+   antenna, rebuilt, levels, faults, record
+   own check floorplan-check, utilization, clock-slew, xcheck-rtl, xcheck-netlist, scan-shift,
+   a1-readiness, a1-slack, slvt, spares-check: pass
+
+Every other check passed, with the sequential power row already taken out
+of the pending list. The macro power miss is 0.019 mW. By sign-off's
+instance report it is the output switching of staging bank 5, 0.026 mW
+against 0.005 mW on E22, while the other eight macros moved by less than
+0.001 mW together. Each bank output drives one read-data AND2. E24 placed
+bank 5's 64 gates in the pin channel between banks 4 and 5 but spread up
+it, a median 10.9 µm from their pins (E22 3.1 µm, farthest 47.3 against
+24.0 µm). The capture registers that these gates feed sit 20 to 50 µm
+east in both runs. The goal stands in ``signoff/pending`` with this cause.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off's name)
+     - 1.0 (E19)
+     - E22
+     - E24
+     - Goal
+   * - ``clock_power_mw``
+     - 17.17
+     - 7.99
+     - 7.87
+     - at most 10.0
+   * - ``sequential_power_mw``
+     - 8.28
+     - 8.38
+     - 8.18
+     - at most 8.28
+   * - ``combinational_power_mw``
+     - 6.82
+     - 5.97
+     - 6.00
+     - at most 6.82
+   * - ``macro_power_mw``
+     - 74.05
+     - 74.05
+     - 74.07
+     - at most 74.05
+   * - ``power_mw``, and less the clock network
+     - 106.32, 89.15
+     - 96.39, 88.39
+     - 96.12, 88.25
+     - less the clock network at most 89.15
+   * - ``clock_latency_ns``
+     - 0.583
+     - 0.344
+     - 0.363
+     - at most 0.400
+   * - ``clock_skew_ns``
+     - 0.165
+     - 0.052
+     - 0.062
+     - at most 0.100
+   * - ``placed_cells``, ``cell_area_um2``
+     - 55,723, 9,080.8
+     - 46,303, 7,574.6
+     - 46,188, 7,534.3
+     - at most 51,500, 8,500
+   * - setup at SS, hold at FF (``func``)
+     - +1.3 ps, +3.3 ps
+     - +10.9 ps, +4.7 ps
+     - +3.7 ps, +3.6 ps
+     - at least 0
+   * - setup at SS, hold at FF (``shift``)
+     - +760.8 ps, +3.3 ps
+     - +770.7 ps, +4.7 ps
+     - +750.1 ps, +3.6 ps
+     - at least 0
+   * - port registers from the mean, SS
+     - 33.9 ps
+     - 23.0 ps
+     - 30.8 ps
+     - at most 47.15 ps
+   * - clock pin slew at TT (``clock_slew_ps``)
+     - 27.7 ps
+     - 36.9 ps
+     - 35.9 ps
+     - at most 60 ps
+   * - static IR drop, VDD and VSS (estimates)
+     - 12.80, 9.46 mV
+     - not run
+     - 9.24, 8.60 mV
+     - at most 21 mV
+
+E22's figures come from its partial sign-off run (``--only``), E24's from
+this run. The own checks on E24: starting utilization 48.7% and final
+53.6%, clock-path transition at every tree pin 46.3 ps at SS and 33.2 ps
+at FF in both modes (12,863 pins, 0 over 60 ps), SLVT 7.72% of cells,
+spares 2.55% of the final cell area with a full set in all 32 windows and
+40 spare flops (32 on ``clk``), A1 readiness pass, A1 slack 148.7 ps on
+the T2 advance and 2,557.4 ps on the STATUS read (limit 100 ps), scan
+shift through all 17 chains, and the four-state reset check on the RTL
+and the final netlist.

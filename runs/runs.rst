@@ -699,17 +699,17 @@ the trend.
      -
      -
    * - E24
-     - 0cda71f
+     - 0cda71f, 34d6dbb
      - 59
-     - E22 from the spares stage with the spares sized for 1.1's growth and one spare flop a window; under way at the end of the job
-     -
-     -
-     -
-     -
-     -
-     -
-     -
-     -
+     - release 1.1's flow: E22 from the spares stage with the spares sized for 1.1's growth and one spare flop a window (0cda71f), from the first ECO route with both ECO route fixes (34d6dbb); A0 sign-off in ``make signoff`` at ca8f88a: all but macro power pass
+     - +3.7 (sign-off, SS)
+     - 0
+     - +3.6 FF (sign-off)
+     - none
+     - 0 (router)
+     - 46,188
+     - 7,534
+     - 53.6%
 
 Records: ``first_synthesis.rst`` (P4 and S59, the slot count and the
 outline), ``spare_windows.rst`` (P4 and P5, spares in every window),
@@ -727,5 +727,5 @@ clock net bounded, and the whole sign-off run on it), ``a1_eco.rst`` (the
 A1 ECO tried on E17) and ``closure_e19.rst`` (E18b and E19, the spares and
 the ECO rounds' port timing, A0's sign-off and A1 on E19) and
 ``release_1_0.rst`` (S1, the sign-off of both steppings and release 1.0)
-and ``tree_e20.rst`` (B1, K1, E20a, E20, E21, K2a, K2, E22a and E22, release 1.1's clock tree). The picture ``p06_place.png``
+and ``tree_e20.rst`` (B1, K1, E20a, E20, E21, K2a, K2, E22a and E22, release 1.1's clock tree) and ``release_1_1.rst`` (E24, its ECO route and A1 stage faults, and its sign-off). The picture ``p06_place.png``
 shows P6 with the straps above M4 hidden.

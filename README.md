@@ -26,28 +26,25 @@ level from the leaves, clones every clock gate into the leaves it drives,
 sizes each buffer and gate for its load, and hangs the leaves of one
 cluster on one driver, and the scan chains walk the clusters.
 
-Run E22 (3b4b5ec) went from an empty build folder to GDS in 1 h 54 min at
-12 threads. `signoff run --only slack,clocks,power,placement,goals,electrical`
-on it passed slack (setup +10.9 ps at SS, hold +4.7 ps at FF), clocks,
-power, placement and electrical, and gave clock network power 7.99 mW
-(1.0: 17.17 mW, goal at most 10.0), total power 96.39 mW (106.32 mW), mean
-clock latency 0.344 ns (0.583 ns, goal 0.400), register skew 0.052 ns
-(0.165 ns, goal 0.100), 46,303 cells (55,723) and 7,574.6 µm²
-(9,080.8 µm²). Two figures missed: sequential power 8.38 mW against 1.0's
-8.28 mW, in `signoff/pending` with its cause, and the spare share of 3.05%
-(own check, 2 to 3%). The spares stage now sizes the spares for 1.1's
-smaller growth and puts one clocked spare flop in each window rather than
-one in each set, which on E22's figures takes about 0.17 mW off the
-sequential group. Run E24 from the spares stage with both changes was
-under way at the end of this work, so neither is measured yet. The A1
-stage, tried once on E22's final database, made the change with 47 nets
-and met every path (T2 advance +8.2 ps after the change), and its layer
-comparison with E22 was clean. The hand-off views, built once on E22 with
-the sign-off derates, matched flat timing within the 5 ps bar in every
-port group of both modes at SS and FF. The whole `make
-signoff`, A1's sign-off on 1.1 and `signoff run --release` have not
-run, so release 1.1 is not made. The figures below are release
-1.0's. To rebuild release 1.0, check out b68f279 and run `make signoff`.
+Run E24 is release 1.1's flow from an empty build folder at 12 threads
+(record `runs/release_1_1.rst`). `make signoff` at ca8f88a ran A0's whole
+sign-off on it: 27 checks passed and one goal failed, macro power
+74.069 mW against 1.0's 74.05 mW, now in `signoff/pending` with its cause
+(staging bank 5's read-data gates placed farther from its pins than on
+E22). Against release 1.0 it gives clock network power 7.87 mW (1.0:
+17.17 mW, goal at most 10.0), sequential power 8.18 mW (8.28), total power
+96.12 mW (106.32 mW), mean clock latency 0.363 ns (0.583 ns, goal 0.400),
+register skew 0.062 ns (0.165 ns, goal 0.100), 46,188 cells (55,723) and
+7,534.3 µm² (9,080.8 µm²), with setup +3.7 ps at SS and hold +3.6 ps at
+FF (+1.3 and +3.3 ps). Every own check of A0 passed. The A1 stage stopped
+twice on E24's database and was fixed (the anchor's inputs behind repair
+buffers, and a scan chain pair that was already in order). A1, made again
+at 30a025f with 16 spare gates, 3 spare flops and 46 nets, keeps 87.5 ps on
+the T2 advance, and its layer comparison with E24 is clean. Its sign-off
+was running at the end of this work. One uninterrupted `make signoff` at
+a release commit and `signoff run --release` have not run, so release
+1.1 is not made. The figures below are release 1.0's. To rebuild release
+1.0, check out b68f279 and run `make signoff`.
 
 **Release 1.0** is commit b68f279, with both steppings signed off. `make
 signoff` at c93591d, in a fresh checkout whose flow stages were all current
