@@ -262,3 +262,44 @@ spares 2.55% of the final cell area with a full set in all 32 windows and
 the T2 advance and 2,557.4 ps on the STATUS read (limit 100 ps), scan
 shift through all 17 chains, and the four-state reset check on the RTL
 and the final netlist.
+
+E25: the register file output gates beside their pins
+=====================================================
+
+Each register file output has one load, a read-data gate. The placement
+stage now places that gate beside its pin, just outside the macro's halo,
+before repair and legalization (c6aa2d4), so the weak macro output drives
+a short wire and the gate drives the long one to the capture registers.
+E25 is the flow at c6aa2d4 in a new build folder. Its checkout lies at
+another path than E24's, and the synthesis netlist's source attributes
+carry that path, so every stage ran again from synthesis. At the
+placement stage the stage placed 576 gates (nine macros, 64 outputs
+each):
+
+.. list-table:: Read-data gates from their macro pins, sum and median over 64 (µm)
+   :header-rows: 1
+
+   * - Bank
+     - E22 final
+     - E24 final
+     - E25 placement
+     - E25 global route
+   * - 4
+     - 290, 4.8
+     - 298, 5.0
+     - 121, 1.9
+     - 121, 1.9
+   * - 5
+     - 260, 3.1
+     - 1,041, 10.9
+     - 142, 2.2
+     - 154, 2.3
+
+.. code-block:: text
+
+   cts      952 hold cells; ss setup WNS +5.8 ps, ff hold WNS +10.0 ps (E24 the same)
+   groute   no overflow, 611.1 mm; 22 hold cells; ss setup WNS +30.1 ps, ff hold WNS +5.0 ps
+            (E24 +30.0 and +7.4 ps)
+
+E25 was in its route stage at the end of this work. Its macro power and
+sign-off are not measured.
