@@ -263,6 +263,24 @@ the T2 advance and 2,557.4 ps on the STATUS read (limit 100 ps), scan
 shift through all 17 chains, and the four-state reset check on the RTL
 and the final netlist.
 
+A1's sign-off, ``signoff run signoff/cupola_ssu_a1.toml`` in ``make
+signoff-a1`` at 30a025f (``-j 7``, 15:25 to 17:20), failed on the same goal,
+whose pending row that commit did not yet hold:
+
+.. code-block:: text
+
+   PASS  frozen       7 of 7 items passed
+   FAIL  goals        15 of 16 items passed, 0 s
+           fail macro_power_mw: 74.07 (at most 74.05)
+   SIGNOFF FAIL cupola_ssu_a1 (not signed off): 28 passed; failed: goals; not applicable:
+   antenna, rebuilt, levels, faults, record
+
+Every other check passed: setup +3.7 ps at SS and hold +3.9 ps at FF in
+``func``, +749.7 ps and +3.9 ps in ``shift``, 0 changes to ports, pins,
+placement, base layers and clock tree, IR drop 9.22 and 8.57 mV, total
+power 95.98 mW, and 1,000, 982 and 966 rows per 1,000 cycles at the bound
+and one and two cycles past it.
+
 E25: the register file output gates beside their pins
 =====================================================
 

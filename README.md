@@ -40,10 +40,16 @@ FF (+1.3 and +3.3 ps). Every own check of A0 passed. The A1 stage stopped
 twice on E24's database and was fixed (the anchor's inputs behind repair
 buffers, and a scan chain pair that was already in order). A1, made again
 at 30a025f with 16 spare gates, 3 spare flops and 46 nets, keeps 87.5 ps on
-the T2 advance, and its layer comparison with E24 is clean. Its sign-off
-was running at the end of this work. One uninterrupted `make signoff` at
-a release commit and `signoff run --release` have not run, so release
-1.1 is not made. The figures below are release 1.0's. To rebuild release
+the T2 advance, and its layer comparison with E24 is clean. A1's sign-off
+at 30a025f passed 28 checks and failed on the same macro power goal
+(74.07 mW). The hand-off views now time mode `shift` through the scan
+inputs of registers behind clock gates, which the kit's clock gate arcs had
+hidden from OpenSTA (integration notes, section Views). The
+placement stage now puts each register file output's gate beside its pin
+(c6aa2d4), and run E25 with that change was in its route stage at the end
+of this work, with no overflow and +30.1 ps setup at global route. One
+uninterrupted `make signoff` at a release commit and `signoff run
+--release` have not run, so release 1.1 is not made. The figures below are release 1.0's. To rebuild release
 1.0, check out b68f279 and run `make signoff`.
 
 **Release 1.0** is commit b68f279, with both steppings signed off. `make
