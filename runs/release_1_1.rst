@@ -319,5 +319,17 @@ each):
    groute   no overflow, 611.1 mm; 22 hold cells; ss setup WNS +30.1 ps, ff hold WNS +5.0 ps
             (E24 +30.0 and +7.4 ps)
 
-E25 was in its route stage at the end of this work. Its macro power and
-sign-off are not measured.
+E25 went on to GDS (synthesis at 15:47, GDS at 17:22, 12 threads). The
+flow's own timing after the third round gives +7.2 ps setup at SS and
++3.1 ps hold at FF.
+
+.. code-block:: text
+
+   route    9 markers; ss setup WNS -17.6 ps, ff hold -6.3 ps (the route session's own timing)
+   eco      1 clock driver made stronger, 80 slew buffers; 98 cells added; its route left 9 markers
+   eco2     8 cells added, 36 nets rerouted; 0 markers
+   eco3     nothing to change; route skipped
+   final    46,229 cells, 7,539.9 um2, 53.6% of the rows; bank 5's gates a median 2.3 um from
+            their pins
+
+Its macro power and sign-off are not measured yet.

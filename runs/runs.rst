@@ -710,6 +710,18 @@ the trend.
      - 46,188
      - 7,534
      - 53.6%
+   * - E25
+     - c6aa2d4
+     - 59
+     - E24 with each register file output's gate placed beside its pin, from synthesis in a new build folder, 12 threads, to GDS; not signed off
+     - +7.2 (flow, SS)
+     - 0
+     - +3.1 FF (flow)
+     - none
+     - 0 (router)
+     - 46,229
+     - 7,540
+     - 53.6%
 
 Records: ``first_synthesis.rst`` (P4 and S59, the slot count and the
 outline), ``spare_windows.rst`` (P4 and P5, spares in every window),

@@ -46,8 +46,8 @@ at 30a025f passed 28 checks and failed on the same macro power goal
 inputs of registers behind clock gates, which the kit's clock gate arcs had
 hidden from OpenSTA (integration notes, section Views). The
 placement stage now puts each register file output's gate beside its pin
-(c6aa2d4), and run E25 with that change was in its route stage at the end
-of this work, with no overflow and +30.1 ps setup at global route. One
+(c6aa2d4), and run E25 with that change reached GDS at the end of this work
+(46,229 cells, flow timing +7.2 ps setup at SS), not yet signed off. One
 uninterrupted `make signoff` at a release commit and `signoff run
 --release` have not run, so release 1.1 is not made. The figures below are release 1.0's. To rebuild release
 1.0, check out b68f279 and run `make signoff`.
