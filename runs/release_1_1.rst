@@ -279,7 +279,12 @@ Every other check passed: setup +3.7 ps at SS and hold +3.9 ps at FF in
 ``func``, +749.7 ps and +3.9 ps in ``shift``, 0 changes to ports, pins,
 placement, base layers and clock tree, IR drop 9.22 and 8.57 mV, total
 power 95.98 mW, and 1,000, 982 and 966 rows per 1,000 cycles at the bound
-and one and two cycles past it.
+and one and two cycles past it. The own checks after it passed:
+``layer-compare``, ``a1-scan-shift`` (17 chains), and ``views-check`` and
+``views-check-a1`` on both steppings' views of E24, which now time every
+scan port in mode ``shift`` (at SS the scan inputs' hold slack is 8.2 ps
+through the view against 8.0 ps flat, and no group is more than 0.2 ps
+optimistic).
 
 E25: the register file output gates beside their pins
 =====================================================
