@@ -48,12 +48,21 @@ if {$row_area == 0.0} {
   }
 }
 
-# Outline
+# Outline, fixed at RTL freeze
+# Every edge of the die and the core is held, so that an outline neither
+# larger nor smaller than the frozen one passes.
 set width [um [$die dx]]
 set height [um [$die dy]]
-puts [format "die %.2f x %.2f um" $width $height]
-if {abs($width - 2.0 * $height) > 0.01} {
-  miss "die is not twice as wide as tall"
+puts [format "die %.3f x %.3f um, core %.3f %.3f to %.3f %.3f um" $width $height \
+  [um [$core xMin]] [um [$core yMin]] [um [$core xMax]] [um [$core yMax]]]
+set frozen_die {0 0 189.072 94.536}
+set frozen_core {1.08 1.08 187.974 93.420}
+foreach {name box frozen} [list die $die $frozen_die core $core $frozen_core] {
+  foreach edge {xMin yMin xMax yMax} value $frozen {
+    if {[$box $edge] != round($value * $dbu)} {
+      miss [format "%s %s %.3f um, frozen at %.3f um" $name $edge [um [$box $edge]] $value]
+    }
+  }
 }
 
 # Macros

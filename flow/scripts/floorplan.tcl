@@ -12,8 +12,8 @@ proc master_area {master} {
 }
 
 # Area entering placement
-# The outline is sized for the netlist after the scan swap and with spares,
-# which the flow adds after this stage.
+# The starting utilization counts the netlist after the scan swap and with
+# spares, which the flow adds after this stage.
 set spare_share 0.025
 set cell_area 0.0
 set scan_increase 0.0
@@ -104,29 +104,15 @@ foreach left [lrange $edges 0 end-1] right [lrange $edges 1 end] {
   set keepout_area [expr {$keepout_area + ($right - $left) * $top}]
 }
 
-# Outline
-# W = 2H. With a core margin m on every side, the free core area is
-# (2H - 2m)(H - 2m) - keepout = placed_area / utilization, solved for H.
-# The core takes whole pairs of rows. The north margin then grows by up to
-# one M4 pitch, so that an M4 track runs along the north edge for the pins
-# there, and the east margin by up to one site. Sizes are in nm from here.
-set utilization 0.48
+# Outline, fixed at RTL freeze
+# The core holds 171 pairs of rows and 3,461 sites. The north margin is 36 nm
+# wider than the south one, so that an M4 track runs along the north edge for
+# the pins there.
+set width 189.072
+set height 94.536
 set margin 1.08
-set free_area [expr {$placed_area / $utilization + $keepout_area}]
-set exact_height [expr {(6.0 * $margin + sqrt(36.0 * $margin ** 2 - 8.0 * (4.0 * $margin ** 2 - $free_area))) / 4.0}]
-set margin_nm [expr {int(round($margin * $dbu))}]
-set row_pair_nm 540
-set m4_pitch_nm 48
-set site_nm 54
-set core_height_nm [expr {$row_pair_nm * int(ceil(($exact_height - 2.0 * $margin) * $dbu / $row_pair_nm))}]
-set height_nm [expr {$core_height_nm + 2 * $margin_nm}]
-set height_nm [expr {$height_nm + ($m4_pitch_nm / 2 - $height_nm % $m4_pitch_nm + $m4_pitch_nm) % $m4_pitch_nm}]
-set width_nm [expr {2 * $height_nm}]
-set core_width_nm [expr {$site_nm * (($width_nm - 2 * $margin_nm) / $site_nm)}]
-set height [expr {$height_nm / double($dbu)}]
-set width [expr {$width_nm / double($dbu)}]
-set core_height [expr {$core_height_nm / double($dbu)}]
-set core_width [expr {$core_width_nm / double($dbu)}]
+set core_width 186.894
+set core_height 92.340
 if {$core_width < $row_width + $channel} {
   error "core width $core_width um leaves no east channel beside the $row_width um macro row"
 }
