@@ -462,8 +462,10 @@ Clocks
 ``clk`` is the core clock (0.943 ns in ``func``) and ``pclk`` the APB clock
 (5.0 ns, asynchronous to ``clk``). Both run at 10 ns in ``shift``. Each has
 its own tree inside the block, starting at its pin, and every crossing
-between them is handled inside the block, so the parent needs no relation
-between the two clocks. The A1 gates use spare flops on existing leaves, so
+between them is handled inside the block, so the parent needs no phase
+relation between the two clocks, and around ``presetn`` ``clk`` must be no
+slower than ``pclk`` (interface specification, section Handshakes across a
+reset). The A1 gates use spare flops on existing leaves, so
 A1 keeps A0's trees.
 
 .. list-table:: Insertion delay from the pin to the registers, E19 (ps)

@@ -350,9 +350,10 @@ Tile descriptor
 The descriptor is sent no earlier than the cycle in which the tile's last
 data write is accepted. Tiles are processed in descriptor order. ``td_rows``
 must be 1 to 32, and a descriptor may only name a buffer that the core owns.
-The block holds up to four descriptors that it has not started, so
-``td_ready`` is low only while four are waiting, which a core that keeps the
-ownership rule cannot cause, and in and just after a reset.
+The block holds up to four descriptors, counting the current tile's until it
+has read the tile's last index from the index queue, so ``td_ready`` is low
+only while it holds four, when a core that keeps the ownership rule owns no
+buffer to describe, and in and just after a reset.
 
 A descriptor with ``td_mask`` equal to 0 is legal. Its tile is processed as
 any other, with every beat carrying no enabled byte, and ``zero_mask`` is set
@@ -435,11 +436,12 @@ block takes one acknowledge a cycle.
 
 An acknowledge is taken only for a write that the drain has picked and that
 has not yet been acknowledged. Any other acknowledge is ignored and sets
-``unknown_ack``: an ID of SLOTS or above, a repeated acknowledge, or an ID
-whose slot holds no write. The drain picks a write a few cycles before its
-first beat, so an acknowledge sent in that short gap, before the first beat,
-is taken, and its outcome is not defined. A store path that acknowledges only
-writes whose last beat it has taken never meets this.
+``unknown_ack``: an ID of SLOTS or above, a repeated acknowledge that comes
+before its ID is picked for a new write (a later one is taken as that write's
+acknowledge), or an ID whose slot holds no write. The drain picks a write a
+few cycles before its first beat, so an acknowledge sent in that short gap,
+before the first beat, is taken, and its outcome is not defined. A store path
+that acknowledges only writes whose last beat it has taken never meets this.
 
 A wrong ``ak_bytes``, too high or too low, changes nothing but the tile's byte
 sum. The write is acknowledged as usual, its tile completes when its rows are
@@ -524,8 +526,8 @@ at the ports.
        slots one cycle after the acknowledge frees it.
    * - Two slots ready in one cycle (a new write and one released by an
        acknowledge)
-     - Both are queued, the new write first. Writes leave in the order they
-       became ready, so none starves.
+     - Both are queued, the write released by the acknowledge first. Writes
+       leave in the order they became ready, so none starves.
    * - Two tiles completing in one cycle
      - Cannot happen (section Tile completion). Completions in consecutive
        cycles give ``rc_`` pulses in consecutive cycles, in completion order.
@@ -534,9 +536,10 @@ at the ports.
        not make room for one arriving in the same cycle. Empty: a beat passes
        the queue with no extra latency.
    * - Descriptor queue full, or empty
-     - Full (four waiting): ``td_ready`` is low. Empty: the descriptor goes
-       straight to the head of the queue. A descriptor waiting behind the
-       current tile lets the next tile follow it without a bubble.
+     - Full (four held, the current tile's among them): ``td_ready`` is low.
+       Empty: the descriptor goes straight to the head of the queue. A
+       descriptor waiting behind the current tile lets the next tile follow
+       it without a bubble.
    * - Ready queue (writes waiting for the drain) full, or empty
      - It holds every slot at most once, so it cannot overflow. A write is
        picked no earlier than the cycle after it becomes ready.
@@ -578,6 +581,9 @@ first access cycle), except a write that starts a clear or a snapshot. An
 access to any other offset, including one not word aligned, completes with
 ``apb_pslverr`` high, reads 0 and writes nothing. A write to a read-only
 register is ignored and completes without error.
+
+``pclk`` may stop while no APB access is in progress. The ``clk`` side runs
+on, and STATUS and the counters can be read once ``pclk`` runs again.
 
 .. list-table::
    :header-rows: 1
@@ -696,8 +702,11 @@ STATUS
 
 The flags are kept in the ``clk`` domain, set by their events and held until
 a CONTROL clear or ``rst_n``. STATUS reads a copy passed through a two-flop
-synchronizer, so a flag appears in STATUS within three ``pclk`` cycles of its
-event. ``presetn`` does not clear the flags.
+synchronizer. A flag is set at most four ``clk`` cycles after the port edge of
+its event (for ``byte_mismatch`` the completing acknowledge, for ``held`` the
+edge at which HELD counts the row), and a STATUS read shows it when its setup
+phase ends at the fourth ``pclk`` edge after that or later. ``presetn`` does
+not clear the flags.
 
 Counters
 --------
@@ -810,6 +819,9 @@ handshake never hangs.
 * A clear or snapshot cut by ``presetn`` either took place or did not. The
   next one waits for the cut handshake to finish.
 
+These rules need ``clk`` running at no lower frequency than ``pclk`` while
+``presetn`` is low and for ten ``pclk`` cycles after it rises.
+
 Minimum reset length
 --------------------
 
@@ -846,7 +858,11 @@ tiles, while:
   that takes its acknowledge, is at most SLOTS − 11
 * each credit returns within a few cycles of its beat
 * the core keeps the west ports busy (one tile write a cycle, an index beat
-  every second cycle, descriptors on time).
+  every second cycle, each tile's first index beat taken no later than its
+  descriptor, descriptors on time).
+
+Each cycle by which the first index beat trails the descriptor lowers the
+permitted R by one.
 
 The workload run measures this as ROWS per 1,000 cycles and must reach 1,000.
 
@@ -897,15 +913,19 @@ Held flag
      - CONTROL clear, ``rst_n``
 
 A row is held when it gets a new write while the newest earlier write to its
-line is still in the block and is not acknowledged in that cycle. That earlier
-write may already be picked by the drain, or still open but unable to take
-the row, because merging is off or the row belongs to another tile. A row
-that joins an open write is not held, and neither is a row whose earlier
-write is acknowledged in the cycle its new write starts. A row that waits
-for a write ID counts once, when it gets its write.
+line is still in the block and is not acknowledged in that cycle. At the
+ports, the row is held exactly when that acknowledge is taken at or after the
+edge that ends the row's T2 cycle. That edge comes at least six edges after
+the edge that takes the row's index beat and, for a write that does not wait,
+at least six edges before its first beat. The earlier write may already be
+picked by the drain, or still open but unable to take the row, because merging
+is off or the row belongs to another tile. A row that joins an open write is
+not held, and neither is a row whose earlier write is acknowledged in the
+cycle its new write starts. A row that waits for a write ID counts once, when
+it gets its write.
 
 The flag is set at the ``clk`` edge at which the HELD counter counts the row
-and shows in STATUS within three ``pclk`` cycles, like the other flags. A held
-event in the cycle in which a clear takes effect wins, so the flag stays set
-(section Where requests meet). ``presetn`` does not clear it. In A0 bit 4 of
-STATUS always reads 0, and held rows are seen only in HELD.
+and shows in STATUS as the other flags do (section STATUS). A held event in
+the cycle in which a clear takes effect wins, so the flag stays set (section
+Where requests meet). ``presetn`` does not clear it. In A0 bit 4 of STATUS
+always reads 0, and held rows are seen only in HELD.

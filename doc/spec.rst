@@ -768,8 +768,7 @@ stays set and no held event is lost. ``core_reset`` clears the flag, and
 The flag reaches ``pclk`` through a fifth ``sync_bit``, whose two stages
 carry no reset, as for the other flags. The read data register takes it as
 bit 4 when ``u_status_read_select_keep`` selects STATUS, so a held event
-shows in STATUS within three ``pclk`` cycles, as an error flag does. In A0
-bit 4 of STATUS is tied to 0.
+reaches STATUS as an error flag does. In A0 bit 4 of STATUS is tied to 0.
 
 Floorplan
 =========
@@ -898,14 +897,38 @@ and lowers the permitted R by one.
 Four-buffer bound and SLOTS
 ---------------------------
 
-At one row a cycle the four tile buffers must each be reused every 4 × 32 =
-128 cycles. One buffer is busy for the 32 cycles of its write, the latency L
-to its first beat, 31 more cycles to its last beat, R to that beat's
-acknowledge, and about 4 cycles to complete, return on ``rc_`` and be written
-again:
+At one row a cycle each of the four tile buffers must be written again
+4 × 32 = 128 cycles after its previous first write. From that first write a
+buffer passes through these steps:
 
-   32 + L + 31 + R + 4 ≤ 128, so R ≤ 61 − L = 49 with L = 12
+.. list-table::
+   :header-rows: 1
+   :widths: 44 56
 
+   * - Step
+     - Cycles
+   * - first write to the descriptor, which is taken on the edge of the
+       tile's last write
+     - 31
+   * - descriptor to the first east beat, L
+     - 12 with the tile's first index beat taken on the descriptor's edge,
+       12 + k when that beat trails by k cycles, and 11 when the tile's
+       indices are already queued (the descriptor queue takes one register,
+       the index intake two)
+   * - first beat to last beat
+     - 31
+   * - last beat to its acknowledge
+     - R
+   * - completing acknowledge at edge n to the buffer's next first write
+     - 6 (``rc_valid`` in the cycle after edge n + 4, taken by the core at
+       edge n + 5, and the buffer's first write taken at edge n + 6)
+
+The steps must fit in the 128 cycles:
+
+   31 + L + 31 + R + 6 ≤ 128, so R ≤ 60 − L
+
+That is R ≤ 48 with the first index beat on the descriptor's edge, 48 − k
+when it trails by k cycles, and 49 with the indices queued a tile ahead.
 Slots beyond R + 10 = 59 could never be used at a round trip the buffers
 allow, so SLOTS is capped at 59. A stage added ahead of the tracker raises L
 without lengthening the slot lifetime and lowers the cap by one. A stage in
@@ -920,9 +943,10 @@ slots and 42,011 at 59, so a slot costs about 365 placed cells. Clock tree,
 hold and repair buffers are expected to add 4,000 to 8,000 more (about five
 hold buffers on each SRAM input, and hold buffers on scan paths). At 59 the
 block then lands at 46,000 to 50,000 cells, nearest the plan, so SLOTS = 59,
-the cap. The workload then runs at R = 48, one cycle inside the buffer bound
-with L = 12, so the sustained rate has almost no margin, and a stage added
-anywhere ahead of the tracker must lower SLOTS.
+the cap. The workload then runs at R = 48, the buffer bound when each tile's
+first index beat comes no later than its descriptor, so the sustained rate
+has no margin, and a stage added anywhere ahead of the tracker must lower
+SLOTS.
 
 Spare share
 -----------
