@@ -367,7 +367,7 @@ Outline and pins
 ================
 
 The outline is computed from the netlist and was fixed with the RTL freeze.
-The figures come from the floorplan stage and hold for both steppings.
+The outline is the one fixed at RTL freeze and holds for both steppings.
 
 .. list-table::
    :header-rows: 1

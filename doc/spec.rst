@@ -774,9 +774,15 @@ Floorplan
 =========
 
 The outline is a rectangle twice as wide as it is tall (W = 2H), a slot in the
-shader core's floorplan, fixed at RTL freeze. H comes from 48% starting
-utilization (section Derived sizes and margins). The first estimate is a core
-of about 176 × 88 µm, which the first synthesis replaces.
+shader core's floorplan. It was sized for 48% starting utilization on the
+first synthesis (section Derived sizes and margins) and fixed at RTL freeze:
+
+* die 189.072 × 94.536 µm (17,874.1 µm²)
+* core 186.894 × 92.340 µm, 1.08 µm in from the west and south edges, which
+  is 171 pairs of rows and 3,461 sites
+
+The floorplan stage takes these figures as given, and the floorplan check
+holds every die and core edge to them.
 
 Macro row
 ---------
@@ -878,8 +884,10 @@ less the macro footprints and their halos:
 With A_cells about 6,000 µm² (5,300 of logic, 580 from the scan swap, about
 130 of spares) and A_macros about 3,000 µm² (2,481 of footprints plus halos),
 2H² = 12,500 + 3,000 and H = 88 µm, W = 176 µm. Clock tree, repair and hold
-buffers then add 8 to 24% of cell area. The same formula is applied to the
-first synthesis and the result is fixed at RTL freeze.
+buffers then add 8 to 24% of cell area. Applied to the first synthesis with
+1.08 µm core margins, the core height rounded up to pairs of rows and the die
+height to an M4 track on the north edge, the same formula gave
+H = 94.536 µm, and that outline was frozen (section Floorplan).
 
 Slot lifetime and round trip
 ----------------------------

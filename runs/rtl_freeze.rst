@@ -29,8 +29,9 @@ What the freeze rests on
 Outline
 =======
 
-The outline is computed by the floorplan stage from the synthesized netlist
-(``build/flow/reports/floorplan_sizing.txt``).
+At RTL freeze the outline was computed from the synthesized netlist by the
+floorplan stage of that time (``build/flow/reports/floorplan_sizing.txt``),
+and these figures were then fixed.
 
 .. list-table::
    :header-rows: 1

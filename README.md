@@ -80,7 +80,7 @@ figures of both sign-off runs.
 | Placed standard cells (taps aside) | about 50,000 | 55,723 | 55,723 | sign-off |
 | Starting utilization | 48% | 49.0% placed | as A0 | own check |
 | Final utilization | | 64.6% of the row area | as A0 | own check |
-| Die (fixed at RTL freeze) | at most 17,874.2 µm², W = 2H | 189.072 × 94.536 µm, 17,874.1 µm² | as A0 | F1, sign-off |
+| Die (fixed at RTL freeze) | 17,874.0 to 17,874.2 µm², W = 2H | 189.072 × 94.536 µm, 17,874.1 µm² | as A0 | F1, sign-off |
 | SLVT share of cells | at most 28% | 10.21% | as A0 (no cell changed) | own check |
 | Spare cells | 2 to 3% of cell area, a set in every 25 µm window | 2.54%, 32 of 32 windows | 16 gates and 3 flops used | own check, A1 stage |
 | Setup slack left for the A1 gates (T2 advance, STATUS read) | 100 ps | 127.4 ps, 2,546.1 ps | used by A1 (+25.3 ps, +2,483.6 ps after the change) | own check, A1 stage |
