@@ -722,6 +722,18 @@ the trend.
      - 46,229
      - 7,540
      - 53.6%
+   * - E26
+     - d50ffaf
+     - 59
+     - E25 with the outline taken as fixed at RTL freeze, from synthesis in an empty build folder, 12 threads, to GDS; ``make signoff``: SIGNOFF PASS for A0, A1's sign-off not finished
+     - +7.2 (sign-off, SS)
+     - 0
+     - +3.1 FF (sign-off)
+     - none
+     - 0 (router)
+     - 46,229
+     - 7,540
+     - 53.6%
 
 Records: ``first_synthesis.rst`` (P4 and S59, the slot count and the
 outline), ``spare_windows.rst`` (P4 and P5, spares in every window),
@@ -739,5 +751,5 @@ clock net bounded, and the whole sign-off run on it), ``a1_eco.rst`` (the
 A1 ECO tried on E17) and ``closure_e19.rst`` (E18b and E19, the spares and
 the ECO rounds' port timing, A0's sign-off and A1 on E19) and
 ``release_1_0.rst`` (S1, the sign-off of both steppings and release 1.0)
-and ``tree_e20.rst`` (B1, K1, E20a, E20, E21, K2a, K2, E22a and E22, release 1.1's clock tree) and ``release_1_1.rst`` (E24, its ECO route and A1 stage faults, and its sign-off). The picture ``p06_place.png``
+and ``tree_e20.rst`` (B1, K1, E20a, E20, E21, K2a, K2, E22a and E22, release 1.1's clock tree) and ``release_1_1.rst`` (E24, its ECO route and A1 stage faults, and its sign-off) and ``outline_e26.rst`` (E26, the outline held at its frozen figures, and A0's sign-off). The picture ``p06_place.png``
 shows P6 with the straps above M4 hidden.

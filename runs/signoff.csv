@@ -3,19 +3,20 @@ cupola_ssu,bench_index_to_beat_cycles,12
 cupola_ssu,bench_rows_per_kcycle,1000
 cupola_ssu,bench_rows_per_kcycle_bound_plus1,992
 cupola_ssu,bench_rows_per_kcycle_bound_plus2,981
-cupola_ssu,cell_area_um2,9080.79
+cupola_ssu,cell_area_um2,7539.87
 cupola_ssu,core_area_um2,17257.8
 cupola_ssu,die_area_um2,17874.1
 cupola_ssu,excepted_endpoints,569
 cupola_ssu,exceptions,16
-cupola_ssu,hold_slack_ns,0.003325
+cupola_ssu,hold_slack_ns,0.003098
 cupola_ssu,max_delays_ns,5.943
 cupola_ssu,period_ns,0.943
-cupola_ssu,power_mw,106.322
-cupola_ssu,setup_slack_ns,0.001289
+cupola_ssu,power_mw,96.1982
+cupola_ssu,power_without_clock_mw,88.319
+cupola_ssu,setup_slack_ns,0.007237
 cupola_ssu,synth_cells,39676
-cupola_ssu,timed_endpoints,40112
-cupola_ssu,wire_length_um,534788
+cupola_ssu,timed_endpoints,41894
+cupola_ssu,wire_length_um,513350
 cupola_ssu_a1,bench_index_to_beat_cycles,12
 cupola_ssu_a1,bench_rows_per_kcycle,1000
 cupola_ssu_a1,bench_rows_per_kcycle_bound_plus1,982
