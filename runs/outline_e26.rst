@@ -135,15 +135,90 @@ shift through 17 of 17 chains, A1 readiness, A1 slack (T2 advance 159.5 ps,
 STATUS read 2,561.3 ps), SLVT 8.23% and spares 2.55% with a full set in
 32 of 32 windows.
 
+A1 on E26
+=========
+
 Beside A0's sign-off, ``make signoff`` ran the A1 stage on E26's final
 database: 16 spare gates and 3 spare flops used, 46 nets routed, no router
 marker, flow timing +7.2 ps setup at SS and +3.1 ps hold at FF, T2 advance
 +97.5 ps, STATUS read +2,467.7 ps, held flag +664.0 ps, and in mode
-``shift`` +747.1 ps setup at SS. A1's sign-off then passed 22 checks,
-among them frozen, equivalence with the patched RTL, bench and coverage on
-the patched bench, slack, clocks, LVS and routing. Its gatesim, mutants,
-power, DRC, IR drop and goals were still running when this work stopped,
-after 2 h 45 min (the gate-level bench took over 40 minutes to compile
-beside the other runs), so A1's verdict, its layer comparison and scan
-shift, and the views of both steppings with ``views-check`` were not
-measured on E26.
+``shift`` +747.1 ps setup at SS. A1's sign-off had passed 22 checks when
+that work stopped after 2 h 45 min, with the gate-level bench still
+compiling beside the other runs.
+
+``make signoff-a1`` was then run alone in the same build folder, from a
+checkout of 1d154db (later commits than d50ffaf change documents, records
+and one comment only) with ``A1_SIGNOFF_JOBS=12``, from 06:35 to 09:25.
+The A1 stage's stamp was unchanged, so its database of the first run was
+used as it stood. The sign-off took 2 h 0 min, most of it the gate-level
+compiles, and the views with their checks took 48 min more.
+
+.. code-block:: text
+
+   PASS  frozen       7 of 7 items passed, 318 s
+   PASS  equiv        6 of 6 items passed, 6792 s
+   PASS  gatesim      24 of 24 items passed, 7075 s
+   PASS  mutants      2 of 2 items passed, 7103 s
+   PASS  ir           2 of 2 items passed, 7206 s
+   PASS  goals        17 of 17 items passed, 0 s
+   SIGNOFF PASS cupola_ssu_a1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+.. list-table:: A1 against A0 on E26, sign-off figures
+   :header-rows: 1
+
+   * - Figure
+     - A1
+     - A0
+   * - setup, ``func`` SS
+     - +7.2 ps
+     - +7.2 ps
+   * - hold, FF
+     - +3.1 ps
+     - +3.1 ps
+   * - setup, ``shift`` SS
+     - +747.1 ps
+     - +740.2 ps
+   * - port registers from the mean, SS, TT, FF
+     - 30.8, 22.9, 18.2 ps
+     - 30.8, 22.9, 18.2 ps
+   * - clock pin slew, TT
+     - 31.4 ps, 9,163 pins
+     - 31.4 ps, 9,163 pins
+   * - IR drop, VDD and VSS
+     - 9.26 and 7.88 mV
+     - 9.28 and 7.90 mV
+   * - clock, sequential, combinational, macro power
+     - 7.86, 8.10, 6.08, 74.01 mW
+     - 7.88, 8.17, 6.14, 74.01 mW
+   * - total power, and less the clock network
+     - 96.06 and 88.19 mW
+     - 96.20 and 88.32 mW
+   * - cells added, removed, resized, moved
+     - 0, 0, 0, 0
+     -
+   * - equivalence with the patched RTL
+     - 9,161 registers, 672 outputs, 1,312 macro inputs
+     -
+   * - mutants, coverage
+     - 30 of 30, lines and branches 100%
+     - 100%, 100%
+
+The power figures come from each stepping's own workload run, so they
+differ by the activity of A1's stall rule as well as by its gates.
+
+A1's own checks then passed. The layer comparison found no difference on
+any of the 16 base layers (well to V0, SDT and the threshold layers) and
+the same 278,108 placed cells in both GDS files, in 219 s. The scan shift
+passed all 17 chains of A1's netlist (9,163 flops, 1,572 shift cycles).
+The hand-off views of both steppings were built and both ``views-check``
+runs passed: the parent session at SS and FF, the views against flat timing
+in both modes at both corners, and the LEF pins against the GDS (1,571 of
+1,571). On A0's views the parent session gives ``clk`` insertion of 247.1
+to 431.3 ps at SS and 145.5 to 247.2 ps at FF, and its east capture
+registers, clocked at the midpoint of that range, miss hold on
+``st_valid`` by 3.5 ps at SS and 22.7 ps at FF and on ``st_data[511]`` by
+12.7 ps at FF. The check loads and times the views and does not judge these
+slacks. The integration notes, section Clocks, give E19's figures
+(24.1 and 29.8 ps at FF) and were not rewritten for E26.
+
+Not run on E26: ``signoff run --release``, so E26 is not a release.

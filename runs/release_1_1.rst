@@ -337,4 +337,4 @@ flow's own timing after the third round gives +7.2 ps setup at SS and
    final    46,229 cells, 7,539.9 um2, 53.6% of the rows; bank 5's gates a median 2.3 um from
             their pins
 
-Its macro power and sign-off were measured on E26, the same flow from synthesis with the outline taken as given, which gave E25's figures at every stage: macro power 74.006 mW, and SIGNOFF PASS for A0 (record ``outline_e26.rst``).
+Its macro power and sign-off were measured on E26, the same flow from synthesis with the outline taken as given, which gave E25's figures at every stage: macro power 74.006 mW, and SIGNOFF PASS for A0 and for A1 (record ``outline_e26.rst``).

@@ -725,7 +725,7 @@ the trend.
    * - E26
      - d50ffaf
      - 59
-     - E25 with the outline taken as fixed at RTL freeze, from synthesis in an empty build folder, 12 threads, to GDS; ``make signoff``: SIGNOFF PASS for A0, A1's sign-off not finished
+     - E25 with the outline taken as fixed at RTL freeze, from synthesis in an empty build folder, 12 threads, to GDS; ``make signoff``: SIGNOFF PASS for A0; ``make signoff-a1`` at 1d154db: SIGNOFF PASS for A1, layer comparison, scan shift and both views checks pass
      - +7.2 (sign-off, SS)
      - 0
      - +3.1 FF (sign-off)
@@ -751,5 +751,5 @@ clock net bounded, and the whole sign-off run on it), ``a1_eco.rst`` (the
 A1 ECO tried on E17) and ``closure_e19.rst`` (E18b and E19, the spares and
 the ECO rounds' port timing, A0's sign-off and A1 on E19) and
 ``release_1_0.rst`` (S1, the sign-off of both steppings and release 1.0)
-and ``tree_e20.rst`` (B1, K1, E20a, E20, E21, K2a, K2, E22a and E22, release 1.1's clock tree) and ``release_1_1.rst`` (E24, its ECO route and A1 stage faults, and its sign-off) and ``outline_e26.rst`` (E26, the outline held at its frozen figures, and A0's sign-off). The picture ``p06_place.png``
+and ``tree_e20.rst`` (B1, K1, E20a, E20, E21, K2a, K2, E22a and E22, release 1.1's clock tree) and ``release_1_1.rst`` (E24, its ECO route and A1 stage faults, and its sign-off) and ``outline_e26.rst`` (E26, the outline held at its frozen figures, and the sign-off of both steppings). The picture ``p06_place.png``
 shows P6 with the straps above M4 hidden.

@@ -18,18 +18,17 @@ The dense region in the middle of the band is the write tracker.
 
 ## Status
 
-**A0 is signed off on run E26; A1's sign-off on E26 is not finished.**
-`make signoff` at d50ffaf, from an empty build folder at 12 threads, gave
-**SIGNOFF PASS** for `cupola_ssu` (A0, 28 checks passed, 6 not applicable),
-and every own check of A0 passed (record `runs/outline_e26.rst`). The flow
-took 2 h 30 min and A0's sign-off 1 h 42 min. Beside it the A1 stage made
-A1 on E26, and `cupola_ssu_a1` had passed 22 checks (among them frozen,
-equivalence, bench, coverage, slack, clocks, LVS and routing) with gatesim,
-mutants, power, DRC, IR drop and the goals still running when this work
-stopped, so A1's verdict, its own checks and the views of E26 are not
-measured. Later commits change documents and one check's comment only.
-`signoff run --release` has not run on E26, so it is not a release. The
-last release is 1.0 (below).
+**Both steppings are signed off on run E26.** `make signoff` at d50ffaf,
+from an empty build folder at 12 threads, gave **SIGNOFF PASS** for
+`cupola_ssu` (A0, 28 checks passed, 6 not applicable), and every own check
+of A0 passed. `make signoff-a1`, run again alone at 1d154db on the same
+build folder (later commits than d50ffaf change documents, records and one
+comment only), gave **SIGNOFF PASS** for `cupola_ssu_a1` (A1, 29 passed,
+5 not applicable), and the layer comparison, A1's scan shift and the views
+checks of both steppings passed (record `runs/outline_e26.rst`). The flow
+took 2 h 30 min, A0's sign-off 1 h 42 min, A1's 2 h 0 min and the views
+with their checks 48 min. `signoff run --release` has not run on E26, so
+it is not a release. The last release is 1.0 (below).
 
 E26 has the `clk` tree and hold repair rebuilt for power and area
 (specification, sections Clock tree and DFT; records `runs/tree_e20.rst`
@@ -50,16 +49,17 @@ A0 is run E26. A1 is the metal-only ECO (`make a1`) on E26's final
 database, made with 16 spare gates, 3 spare flops and 46 nets
 (`runs/a1_eco.rst` gives the method). Sign-off's frozen check passed on
 it (ports, pins and their order, outline, placement, base layers and clock
-tree kept from A0), and the layer comparison has not run on E26. The RTL is frozen
-(`runs/rtl_freeze.rst`). `runs/signoff.csv` holds A0's recorded figures
-from E26 and A1's from release 1.0.
+tree kept from A0), and the layer comparison of the two GDS files found no
+difference on any of the 16 base layers and the same 278,108 placed cells.
+The RTL is frozen (`runs/rtl_freeze.rst`). `runs/signoff.csv` holds both
+steppings' recorded figures from E26.
 
-| Target (the specification's) | Limit | A0 (E26) | A1 (on E26, sign-off not finished) | Run |
+| Target (the specification's) | Limit | A0 (E26) | A1 (on E26) | Run |
 |---|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 0.943 ns, setup slack ≥ 0 | +7.2 ps in `func` (`shift`: +740.2 ps) | +7.2 ps (A1 stage timing), sign-off slack check passed | sign-off |
-| Hold | slack ≥ 0 | +3.1 ps FF, both modes | +3.1 ps FF (A1 stage timing), sign-off slack check passed | sign-off |
-| Port registers within 5% of the mean clock arrival | 47.15 ps | 30.8 ps at SS, 22.9 ps at TT, 18.2 ps at FF | sign-off clocks check passed | sign-off |
-| Clock-pin slew at TT | 60 ps | 31.4 ps, 0 of 9,163 pins over | sign-off clocks check passed | sign-off |
+| Core clock at SS, 0.63 V, 100 C | 0.943 ns, setup slack ≥ 0 | +7.2 ps in `func` (`shift`: +740.2 ps) | +7.2 ps in `func` (`shift`: +747.1 ps) | sign-off |
+| Hold | slack ≥ 0 | +3.1 ps FF, both modes | +3.1 ps FF, both modes | sign-off |
+| Port registers within 5% of the mean clock arrival | 47.15 ps | 30.8 ps at SS, 22.9 ps at TT, 18.2 ps at FF | 30.8 ps at SS, 22.9 ps at TT, 18.2 ps at FF | sign-off |
+| Clock-pin slew at TT | 60 ps | 31.4 ps, 0 of 9,163 pins over | 31.4 ps, 0 of 9,163 pins over | sign-off |
 | Clock-path transition, every tree pin, SS and FF, both modes | 60 ps (constraints) | 44.6 ps at worst (SS), 0 over | same tree | own check (A0), sign-off `electrical` (both) |
 | Slew, capacitance | Liberty limits | pass | pass | sign-off |
 | Placed standard cells (taps aside) | about 50,000 | 46,229 | 46,229 | sign-off |
@@ -71,26 +71,31 @@ from E26 and A1's from release 1.0.
 | Setup slack left for the A1 gates (T2 advance, STATUS read) | 100 ps | 159.5 ps, 2,561.3 ps | used by A1 (+97.5 ps, +2,467.7 ps after the change) | own check, A1 stage |
 | Index to first beat | at most 16 cycles | 12 | 12 | bench `latency`, sign-off |
 | Sustained rate at R = SLOTS − 11 | at least 1,000 rows per 1,000 cycles | 1,000 | 1,000 | bench `workload`, sign-off |
-| Coverage, mutants, bench on RTL and netlists | sign-off bars | pass | bench and coverage pass (patched bench), gatesim and mutants not finished | sign-off |
+| Coverage, mutants, bench on RTL and netlists | sign-off bars | pass | pass (patched bench), 30 of 30 mutants caught | sign-off |
 | Equivalence, crossings, structure | sign-off bars | pass | pass, with the patched RTL and the held flag's crossing | sign-off |
-| Static IR drop per rail | at most 3% (21.0 mV) | VDD 9.28 mV (1.33%), VSS 7.90 mV (1.13%), estimates | not measured | sign-off |
-| DRC, LVS, routing | clean | clean | LVS and routing clean, DRC not finished | sign-off |
-| Base layers and placement against A0 | no difference | | not run on E26 (E24: none, 16 layers) | own check `layer-compare` |
-| Scan shift, every chain | pass | 17 of 17 | not run on E26 | own check |
-| Hand-off views load and time in a parent session, LEF pins match the GDS | pass | not built on E26 (E24: pass at SS and FF) | not built on E26 | own check `views-check` |
+| Static IR drop per rail | at most 3% (21.0 mV) | VDD 9.28 mV (1.33%), VSS 7.90 mV (1.13%), estimates | VDD 9.26 mV (1.32%), VSS 7.88 mV (1.13%), estimates | sign-off |
+| DRC, LVS, routing | clean | clean | clean | sign-off |
+| Base layers and placement against A0 | no difference | | none on 16 base layers, 278,108 cells placed alike | own check `layer-compare` |
+| Scan shift, every chain | pass | 17 of 17 | 17 of 17 | own check |
+| Hand-off views load and time in a parent session, LEF pins match the GDS | pass | pass at SS and FF, both modes | pass at SS and FF, both modes | own check `views-check` |
 
-The project's own goals against release 1.0 also pass on A0 (sign-off
-`goals`): clock network power 7.88 mW (at most 10.0), sequential
-8.17 mW (8.28), combinational 6.14 mW (6.82), register files 74.01 mW
+The project's own goals against release 1.0 also pass on both steppings
+(sign-off `goals`). On A0: clock network power 7.88 mW (at most 10.0),
+sequential 8.17 mW (8.28), combinational 6.14 mW (6.82), register files 74.01 mW
 (74.05), power less the clock network 88.32 mW (89.15), mean clock latency
 0.367 ns (0.400), register skew 0.070 ns (0.100), placed cells 46,229
-(51,500) and cell area 7,539.9 µm² (8,500 µm²).
+(51,500) and cell area 7,539.9 µm² (8,500 µm²). A1, measured on its own
+workload run, has clock network power 7.86 mW, sequential 8.10 mW,
+combinational 6.08 mW, register files 74.01 mW and power less the clock
+network 88.19 mW, and no cell added, removed, resized or moved.
 
-Every figure comes from `make signoff` at d50ffaf on E26 and its A1 stage,
-except the A1 stage's own path slacks, which its flow timing gives. The
-own checks of A0 (floorplan, utilization, clock-path transition at every
-tree pin, four-state reset check on the RTL and the final netlist, scan
-shift, A1 readiness and slack, SLVT share, spares) all passed. Figures that
+A0's figures come from `make signoff` at d50ffaf on E26. A1's figures and
+the views checks of both steppings come from `make signoff-a1` at 1d154db
+on the same database, except the A1 stage's own path slacks, which its
+flow timing gives. The own checks of A0 (floorplan, utilization,
+clock-path transition at every tree pin, four-state reset check on the RTL
+and the final netlist, scan shift, A1 readiness and slack, SLVT share,
+spares) all passed. Figures that
 rest on the register files' typical-only views and behavioural models are
 estimates. Sign-off takes each register file's power from the kit's typical
 Liberty view, 5.83 mW at the workload, where the specification budgets
@@ -99,14 +104,12 @@ judged at more than twice the budgeted macro current.
 
 Open:
 
-- A1's sign-off on E26 (`make signoff-a1`), its own checks (layer
-  comparison, scan shift) and the views of both steppings with
-  `views-check` have not finished. On E24, A1 passed every check but the
-  macro power goal that E26 now meets.
 - `signoff run --release` has not run on E26, and no release is declared
   for it.
-- The integration notes' section Clocks still gives E19's insertion delays,
-  tree depth and the parent session's east output hold figures, not E26's.
+- The integration notes describe release 1.0. Their section Clocks gives
+  E19's insertion delays, tree depth and the parent session's east output
+  hold figures. E26's views were built and checked, and the record gives
+  their parent session figures, but the notes were not rewritten for E26.
 - The synthesis netlist's source attributes carry the checkout's path, so
   a checkout at a new path runs every flow stage again.
 - The A1 stage's own route retry after a pin without access still calls the
