@@ -366,8 +366,7 @@ Two things a parent team must know:
 Outline and pins
 ================
 
-The outline is computed from the netlist and was fixed with the RTL freeze.
-The outline is the one fixed at RTL freeze and holds for both steppings.
+The outline was fixed at RTL freeze and holds for both steppings.
 
 .. list-table::
    :header-rows: 1
@@ -378,7 +377,7 @@ The outline is the one fixed at RTL freeze and holds for both steppings.
    * - die (W = 2H)
      - 189.072 × 94.536 µm
    * - core
-     - 1.08 µm in from every die edge
+     - 186.894 × 92.340 µm, 1.08 µm in from the west and south die edges
    * - register files
      - one row along the south core edge
 

@@ -915,9 +915,9 @@ Held flag
 A row is held when it gets a new write while the newest earlier write to its
 line is still in the block and is not acknowledged in that cycle. At the
 ports, the row is held exactly when that acknowledge is taken at or after the
-edge that ends the row's T2 cycle. That edge comes at least six edges after
+edge that ends the row's T2 cycle. That edge comes at least five edges after
 the edge that takes the row's index beat and, for a write that does not wait,
-at least six edges before its first beat. The earlier write may already be
+at least seven edges before its first beat. The earlier write may already be
 picked by the drain, or still open but unable to take the row, because merging
 is off or the row belongs to another tile. A row that joins an open write is
 not held, and neither is a row whose earlier write is acknowledged in the

@@ -50,8 +50,7 @@ if {$row_area == 0.0} {
 
 # Outline, fixed at RTL freeze
 # Every edge of the die and the core is held, so that an outline neither
-# larger nor smaller than the frozen one passes. This was seen to fail on a
-# copy of the placed database with the die 108 nm narrower and 54 nm lower.
+# larger nor smaller than the frozen one passes.
 set width [um [$die dx]]
 set height [um [$die dy]]
 puts [format "die %.3f x %.3f um, core %.3f %.3f to %.3f %.3f um" $width $height \
