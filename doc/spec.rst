@@ -100,7 +100,8 @@ Pipeline
 The latency budget is 16 cycles from the edge that accepts an index beat to
 the edge at which the east port takes the row's first beat, with an empty
 pipeline. The core's store-fence timer relies on it. We plan 12 stages, each
-ending in a register, which leaves four for timing fixes.
+ending in a register, which leaves four for timing fixes. Cycle 1 ends on the
+edge that accepts the index beat.
 
 .. list-table::
    :header-rows: 1
@@ -144,7 +145,7 @@ ending in a register, which leaves four for timing fixes.
      - de-swizzle and transport to the east edge
    * - 12
      - drain
-     - east output register, beat taken at the end of the cycle
+     - east output register, beat taken on the next edge
 
 A stage added ahead of the tracker costs one slot of the SLOTS cap, and a
 stage added in the drain costs one cycle of permitted acknowledge round trip
@@ -893,9 +894,9 @@ Slot lifetime and round trip
 ----------------------------
 
 A slot is busy from its allocation in T2 until T2 can allocate it again. With
-the pipeline above that is 6 cycles to the last beat of a one-beat write, the
-round trip R from that beat to its acknowledge, and 4 cycles to register the
-acknowledge, free the slot, return it to the free set and allocate it. The
+the pipeline above that is 7 cycles to the last beat of a one-beat write, the
+round trip R from that beat to the edge that takes its acknowledge, and
+3 cycles to free the slot, return it to the free set and allocate it. The
 lifetime is R + 10. With every row on its own line, one row a cycle needs one
 slot a cycle, so R ≤ SLOTS − 10. A1 keeps one slot back for a tile's last row,
 so the workload acknowledges at R = SLOTS − 11 and A1 loses no rate. At 48
