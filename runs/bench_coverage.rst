@@ -180,6 +180,47 @@ in a local Verilator line-coverage run, so coverage needed no new stimulus
 and no exclusion. The pending row for coverage was removed, and the
 bench keeps no list of its own, since sign-off reads one (``signoff/pending``).
 
+Snapshot registers in reset
+===========================
+
+A one-line fault outside the sign-off draw passed every run: the ``clk``-side
+WRITES snapshot register left out of ``rst_n`` (``writes_snapshot <= '0``
+removed from the reset branch in ``apb_regs``). The interface specification
+(section Handshakes across a reset) says that a snapshot taken during the
+reset returns zeros, and no run took one. ``core_reset`` snapshots only after
+the reset, which copies the counters afresh, and the ``rst_n`` cases of
+``reset_both`` cut the handshake near the edge where the reset takes effect,
+where the specification leaves the registers undefined.
+
+``core_reset`` now ends with that case. A crowded tile without merging makes
+all four counters nonzero, a snapshot copies them, and the run checks that
+ROWS, WRITES, HELD and TILES read nonzero. Then ``rst_n`` is held low for 8
+``clk`` cycles, a snapshot write is made and completes with the reset still
+low, and after the release all four registers must read zero. We put the
+same fault into a copy of the RTL for each of the four registers and ran
+``core_reset`` on each copy (``make bench-one``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Fault in the copy
+     - First failure
+   * - ``rows_snapshot`` kept through ``rst_n``
+     - ``core_reset``: snapshot taken during rst_n, 0x008 reads 0x00000040
+   * - ``writes_snapshot`` kept through ``rst_n``
+     - ``core_reset``: snapshot taken during rst_n, 0x00c reads 0x00000040
+   * - ``held_snapshot`` kept through ``rst_n``
+     - ``core_reset``: snapshot taken during rst_n, 0x010 reads 0x0000001c
+   * - ``tiles_snapshot`` kept through ``rst_n``
+     - ``core_reset``: snapshot taken during rst_n, 0x014 reads 0x00000003
+
+Before the crowded tile was added, HELD was 0 at that point and the HELD
+fault passed, which is why the run now checks the four registers are
+nonzero first. On the unchanged RTL all twelve runs pass, and so do the
+twelve runs of the A1 bench on the patched RTL (``make bench`` and ``make
+bench-a1``).
+
 Open
 ====
 
