@@ -106,6 +106,9 @@ Open:
 
 - `signoff run --release` has not run on E26, and no release is declared
   for it.
+- The `core_reset` run gained a snapshot taken during `rst_n` at 217f11e,
+  after the sign-off runs above. It has run on the RTL of both steppings
+  (`make bench`, `make bench-a1`, CI), not on the netlists.
 - The integration notes describe release 1.0. Their section Clocks gives
   E19's insertion delays, tree depth and the parent session's east output
   hold figures. E26's views were built and checked, and the record gives
