@@ -219,7 +219,7 @@ Before the crowded tile was added, HELD was 0 at that point and the HELD
 fault passed, which is why the run now checks the four registers are
 nonzero first. On the unchanged RTL all twelve runs pass, and so do the
 twelve runs of the A1 bench on the patched RTL (``make bench`` and ``make
-bench-a1``).
+bench-a1``). The netlist benches were not run for this change.
 
 Open
 ====
