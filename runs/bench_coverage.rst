@@ -219,7 +219,11 @@ Before the crowded tile was added, HELD was 0 at that point and the HELD
 fault passed, which is why the run now checks the four registers are
 nonzero first. On the unchanged RTL all twelve runs pass, and so do the
 twelve runs of the A1 bench on the patched RTL (``make bench`` and ``make
-bench-a1``). The netlist benches were not run for this change.
+bench-a1``). On A0's synthesized netlist at 217f11e, sign-off ``gatesim``
+(``--only gatesim``) passed all twelve runs from three random starts and from
+all ones. Its item for the final netlist failed with "there is no file
+build/flow/final.odb", since no routed database was built for this change, so
+neither stepping's final netlist has run the new step.
 
 Open
 ====

@@ -108,7 +108,10 @@ Open:
   for it.
 - The `core_reset` run gained a snapshot taken during `rst_n` at 217f11e,
   after the sign-off runs above. It has run on the RTL of both steppings
-  (`make bench`, `make bench-a1`, CI), not on the netlists.
+  (`make bench`, `make bench-a1`, CI) and, with every other run, on A0's
+  synthesized netlist from four starts (sign-off `gatesim` at 217f11e, whose
+  final-netlist item could not run without a routed database). It has not
+  run on either stepping's final netlist.
 - The integration notes describe release 1.0. Their section Clocks gives
   E19's insertion delays, tree depth and the parent session's east output
   hold figures. E26's views were built and checked, and the record gives
