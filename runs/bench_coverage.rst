@@ -192,13 +192,19 @@ the reset, which copies the counters afresh, and the ``rst_n`` cases of
 ``reset_both`` cut the handshake near the edge where the reset takes effect,
 where the specification leaves the registers undefined.
 
-``core_reset`` now ends with that case. A crowded tile without merging makes
-all four counters nonzero, a snapshot copies them, and the run checks that
-ROWS, WRITES, HELD and TILES read nonzero. Then ``rst_n`` is held low for 8
-``clk`` cycles, a snapshot write is made and completes with the reset still
-low, and after the release all four registers must read zero. We put the
-same fault into a copy of the RTL for each of the four registers and ran
-``core_reset`` on each copy (``make bench-one``):
+The top-level testbench is kept as it stands, so the check is a second bench
+of the same top, ``cupola_ssu_reset_tb``, which sign-off runs as an extra
+bench for the mutants and coverage checks and ``make bench`` and ``make
+bench-a1`` run after the twelve. Its run ``snapshot_in_reset`` turns merging
+off and sends one tile of eight rows that all land on one line, with each
+acknowledge 40 cycles after its write, so every row after the first waits
+for the write before it. A snapshot must then read ROWS 8, WRITES 8, HELD 7
+and TILES 1. Then ``rst_n`` is held low for 8 ``clk`` cycles, a snapshot write
+is made and completes with the reset still low, and after the release all
+four registers must read zero and CONTROL must keep its value.
+
+We put the same fault into a copy of the RTL for each of the four registers
+and ran the new bench on each copy:
 
 .. list-table::
    :header-rows: 1
@@ -207,23 +213,17 @@ same fault into a copy of the RTL for each of the four registers and ran
    * - Fault in the copy
      - First failure
    * - ``rows_snapshot`` kept through ``rst_n``
-     - ``core_reset``: snapshot taken during rst_n, 0x008 reads 0x00000040
+     - snapshot taken during rst_n: 0x008 reads 0x00000008
    * - ``writes_snapshot`` kept through ``rst_n``
-     - ``core_reset``: snapshot taken during rst_n, 0x00c reads 0x00000040
+     - snapshot taken during rst_n: 0x00c reads 0x00000008
    * - ``held_snapshot`` kept through ``rst_n``
-     - ``core_reset``: snapshot taken during rst_n, 0x010 reads 0x0000001c
+     - snapshot taken during rst_n: 0x010 reads 0x00000007
    * - ``tiles_snapshot`` kept through ``rst_n``
-     - ``core_reset``: snapshot taken during rst_n, 0x014 reads 0x00000003
+     - snapshot taken during rst_n: 0x014 reads 0x00000001
 
-Before the crowded tile was added, HELD was 0 at that point and the HELD
-fault passed, which is why the run now checks the four registers are
-nonzero first. On the unchanged RTL all twelve runs pass, and so do the
-twelve runs of the A1 bench on the patched RTL (``make bench`` and ``make
-bench-a1``). On A0's synthesized netlist at 217f11e, sign-off ``gatesim``
-(``--only gatesim``) passed all twelve runs from three random starts and from
-all ones. Its item for the final netlist failed with "there is no file
-build/flow/final.odb", since no routed database was built for this change, so
-neither stepping's final netlist has run the new step.
+On the unchanged RTL the new run passes, and so do the twelve runs of the
+top-level testbench, on A0 (``make bench``) and on the patched A1 sources
+(``make bench-a1``). The netlist benches were not run on the new bench.
 
 Open
 ====

@@ -38,6 +38,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chains stitched after placement"
 
+# Directed reset checks, a second bench of the same top
+[[extra_bench]]
+top = "cupola_ssu_reset_tb"
+files = ["tb/cupola_ssu_reset_tb.sv"]
+plusargs = ["+test=snapshot_in_reset"]
+
 # Power
 # Feed points are generated from the grid (make power_sources) into the
 # included signoff/cupola_ssu.power.toml.

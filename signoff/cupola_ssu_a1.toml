@@ -63,6 +63,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chains stitched after placement"
 
+# Directed reset checks, a second bench of the same top
+[[extra_bench]]
+top = "cupola_ssu_reset_tb"
+files = ["build/a1/src/tb/cupola_ssu_reset_tb.sv"]
+plusargs = ["+test=snapshot_in_reset"]
+
 # Power
 [power]
 workload = "test=workload,seed=1"

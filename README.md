@@ -106,12 +106,10 @@ Open:
 
 - `signoff run --release` has not run on E26, and no release is declared
   for it.
-- The `core_reset` run gained a snapshot taken during `rst_n` at 217f11e,
-  after the sign-off runs above. It has run on the RTL of both steppings
-  (`make bench`, `make bench-a1`, CI) and, with every other run, on A0's
-  synthesized netlist from four starts (sign-off `gatesim` at 217f11e, whose
-  final-netlist item could not run without a routed database). It has not
-  run on either stepping's final netlist.
+- The directed reset bench (`tb/cupola_ssu_reset_tb.sv`, a snapshot taken
+  during `rst_n`) was added after the sign-off runs above. It has run on the
+  RTL of both steppings (`make bench`, `make bench-a1`, CI), not on a
+  netlist.
 - The integration notes describe release 1.0. Their section Clocks gives
   E19's insertion delays, tree depth and the parent session's east output
   hold figures. E26's views were built and checked, and the record gives
@@ -135,7 +133,7 @@ The run table and a record of each run that decided something are in
 |---|---|
 | `rtl/` | SystemVerilog, one module per file, top `cupola_ssu` (frozen) |
 | `macros/` | behavioural models of the register-file macros and of the two kit cells used in RTL |
-| `tb/` | self-checking top-level testbench and its runs |
+| `tb/` | self-checking top-level testbench and its runs, and a bench of directed reset checks |
 | `model/` | Python reference model and the Murphi models of the messages and of the tracker pipeline |
 | `doc/` | specification, interface, design review, models, integration notes |
 | `constraints/` | one SDC per mode (`func`, `shift`) |
